@@ -12,8 +12,8 @@ sampled at edge n. Constants used below:
 Name                    Value    Meaning
 ======================  =======  =============================================
 ``LANES``               8        decode lanes
-``LINE_BUFFERS``        3        line buffers per lane (package ``fsed_pkg``)
-``WINDOW``              24       ``8 * LINE_BUFFERS``, the tag window
+``LINE_BUFFERS``        4        line buffers per lane (package ``fsed_pkg``)
+``WINDOW``              32       ``8 * LINE_BUFFERS``, the tag window
 ``TAGS``                64       tag space
 ``CREDIT_MAX``          32       most credits a receiver may grant per channel
 ``LANE_CHAINS``         8        scan chains in one lane
@@ -224,7 +224,7 @@ Offset   Name             Access  Reset        Bits
 0x018    ``RELEASE``      RO      0            [5:0] the release pointer
 =======  ===============  ======  ===========  ==========================================================
 
-``CONFIG`` reads 0x00001883 with ``LINE_BUFFERS`` of 3. A write to a
+``CONFIG`` reads 0x00002084 with ``LINE_BUFFERS`` of 4. A write to a
 read-only register completes with OKAY and has no effect. ``STATUS`` bits are set
 by events in the core domain and cleared by writing 1. A write of 1 to a bit
 in the same cycle as a new event leaves it set. Unused bits read 0 and ignore

@@ -18,3 +18,22 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# the lane's own port budgets: inputs come from top registers across the spine,
+# outputs feed the top's output chains
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

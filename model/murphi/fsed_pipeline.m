@@ -11,6 +11,9 @@ const
   COUNT_MAX: 3;
   RESETS: 1;
   APB_RESETS: true;
+
+  -- rule breaker, expected to fail: lines counted when they reach their lane
+  COUNT_AT_LANE: false;
   ROGUE_LINES: 1;
   TABLE_WRITES: true;
 
@@ -121,6 +124,8 @@ var
   g_rp_round: round_t;
   g_unreleased: array [tag_t] of boolean;
   g_resets_left: 0..RESETS;
+  g_reset_in_flight: boolean;
+  g_first_active: boolean;
   g_rogue_left: 0..ROGUE_LINES;
 
 function in_window(t: tag_t; base: tag_t): boolean;
@@ -206,14 +211,18 @@ begin
     g_unreleased[t] := false;
   end;
   g_resets_left := RESETS;
+  g_reset_in_flight := false;
+  g_first_active := false;
   g_rogue_left := ROGUE_LINES;
 end;
 
 -- sender offers: 0 nothing new, 1 the second beat of its line, 2 to 5 a line
--- at offset 0 or 1 from in_release with one or two beats, 6 to 9 a line out of
--- the window ahead of the line at the release pointer
-function offer_ok(offer: 0..9; s: set_t; ws: set_t): boolean;
+-- at offset 0 or 1 from in_release with one or two beats, 6 to 13 a tag error
+-- at offset 0 to 3: out of the window ahead of the line at the release
+-- pointer, or the tag of a line sent and not yet released
+function offer_ok(offer: 0..13; s: set_t; ws: set_t): boolean;
 var t: tag_t;
+var d: tag_t;
 begin
   if offer = 0 then
     return s = ws;
@@ -223,11 +232,13 @@ begin
     t := (c.rp + (offer - 2) / 2) % TAGS;
     return c.in_active & !s_valid & !s_second & !s_sent[t];
   else
-    return c.in_active & !s_valid & !s_second & g_rogue_left > 0 & !g_unreleased[c.rp];
+    d := (offer - 6) / 2;
+    return c.in_active & !s_valid & !s_second & g_rogue_left > 0
+      & (d >= WINDOW & !g_unreleased[c.rp] | d < WINDOW & g_unreleased[(c.rp + d) % TAGS]);
   end;
 end;
 
-ruleset offer: 0..9; s: set_t; credit0: boolean; credit1: boolean; apb: 0..1; ws: set_t do
+ruleset offer: 0..13; s: set_t; credit0: boolean; credit1: boolean; apb: 0..1; ws: set_t do
 rule "cycle"
   offer_ok(offer, s, ws)
   & (apb = 1 | offer < 2 | s = ws)
@@ -263,7 +274,7 @@ begin
     if offer <= 5 then
       t := (c.rp + (offer - 2) / 2) % TAGS;
     else
-      t := (c.rp + WINDOW + (offer - 6) / 2) % TAGS;
+      t := (c.rp + (offer - 6) / 2) % TAGS;
     end;
     beats := (offer % 2) + 1;
     b.first := true;
@@ -344,13 +355,19 @@ begin
     head := c.sk[0];
     if head.first then
       assert !c.x_open & !c.x_dropping "first beat inside a line";
+      cover "first beat held by a table write"
+        c.w_pending & c.w_set = head.set & in_window(head.tag, c.rp);
+      cover "first beat waits for a buffer"
+        in_window(head.tag, c.rp) & forall k: lane_t do c.reserved[k] end;
       if !in_window(head.tag, c.rp) | c.sb[head.tag].valid then
         assert head.rogue "line that obeys the sender rule dropped as a tag error";
+        cover "tag in use dropped" in_window(head.tag, c.rp);
         n.x_dropping := !head.last;
         pop := true;
       elsif !(c.w_pending & c.w_set = head.set)
             & exists k: lane_t do !c.reserved[k] end then
         assert !head.rogue "rogue line accepted";
+        cover "line accepted ahead of the pointer's line" head.tag != c.rp & !c.sb[c.rp].valid;
         undefine l;
         for k: lane_t do
           if !c.reserved[k] then
@@ -369,8 +386,10 @@ begin
         n.sb[head.tag].done := false;
         n.sb[head.tag].lane := l;
         n.sb[head.tag].round := head.round;
-        assert n.count[head.set] < COUNT_MAX "count overflow";
-        n.count[head.set] := n.count[head.set] + 1;
+        if !COUNT_AT_LANE then
+          assert n.count[head.set] < COUNT_MAX "count overflow";
+          n.count[head.set] := n.count[head.set] + 1;
+        end;
         n.bc_valid := true;
         n.bc_lane := l;
         n.bc := head;
@@ -420,6 +439,9 @@ begin
     l := c.bc_lane;
     if c.bc.first then
       assert c.lane[l].state = L_IDLE "first beat at a busy lane";
+      if COUNT_AT_LANE then
+        n.count[c.bc.set] := n.count[c.bc.set] + 1;
+      end;
       n.lane[l].tag := c.bc.tag;
       n.lane[l].set := c.bc.set;
       n.lane[l].round := c.bc.round;
@@ -431,6 +453,7 @@ begin
       end;
     else
       assert c.lane[l].state = L_LOAD "second beat at a lane that is not loading";
+      cover "second beat passes a held write" c.w_pending & c.w_set = c.lane[l].set;
       assert c.lane[l].tag = c.bc.line & c.lane[l].round = c.bc.round "second beat of another line";
       n.lane[l].state := L_DECODE;
       n.lane[l].step := 0;
@@ -530,6 +553,8 @@ begin
   end;
 
   -- credits count while outN_active is high
+  cover "credit returned in the first active cycle" RESETS = 0 | g_first_active & returned[0];
+  g_first_active := !c.out_active[0];
   for k: chan_t do
     if returned[k] then
       assert c.out_active[k] "credit returned while not active";
@@ -569,6 +594,7 @@ rule "core reset"
   g_resets_left > 0
 ==>
 begin
+  g_reset_in_flight := exists t: tag_t do c.sb[t].valid end;
   g_resets_left := g_resets_left - 1;
   reset_core(c);
   reset_sender();
@@ -591,6 +617,21 @@ invariant "credits within the receiver's grant"
 
 invariant "lines in flight fit the window"
   forall t: tag_t do c.sb[t].valid -> in_window(t, c.rp) end;
+
+cover "both channels carry a beat"
+  c.o[0].valid & c.o[1].valid;
+
+cover "release waits for credits"
+  c.sb[c.rp].valid & c.sb[c.rp].done & c.credit[c.rp % 2] < 2;
+
+cover "table write with a line of the other set in a lane"
+  c.tw_valid & exists k: lane_t do c.lane[k].state = L_DECODE end;
+
+cover "two-beat line dropped"
+  ROGUE_LINES = 0 | c.x_dropping;
+
+cover "reset with lines in flight"
+  RESETS = 0 | g_reset_in_flight;
 
 liveness "every line sent is released and received"
   c.in_active & !c.w_pending & !c.tw_valid & !s_valid & !s_second & c.sk_fill = 0 & !c.bc_valid

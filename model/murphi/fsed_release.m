@@ -106,6 +106,7 @@ var
   g_rp_round: round_t;
   g_unreleased: array [tag_t] of boolean;
   g_resets_left: 0..RESETS;
+  g_reset_in_flight: boolean;
 
 function in_window(t: tag_t; base: tag_t): boolean;
 begin
@@ -261,6 +262,7 @@ begin
   end;
   s_rogue_left := ROGUE_LINES;
   g_resets_left := RESETS;
+  g_reset_in_flight := false;
 end;
 
 -- sender
@@ -292,11 +294,13 @@ ruleset t: tag_t; s: set_t; beats: 1..2 do
   end;
 end;
 
--- a line out of the window, sent ahead of the line at the release pointer so
--- that it reaches the exit while the pointer is still there
-ruleset d: WINDOW..TAGS-1; s: set_t; beats: 1..2 do
+-- a tag error: a tag out of the window sent ahead of the line at the release
+-- pointer, so that the pointer cannot move before it reaches the exit, or the
+-- tag of a line sent and not yet released
+ruleset d: 0..TAGS-1; s: set_t; beats: 1..2 do
   rule "send rogue line"
-    in_active & !s_partial & in_fill < INPUT_DEPTH & s_rogue_left > 0 & !g_unreleased[rp]
+    in_active & !s_partial & in_fill < INPUT_DEPTH & s_rogue_left > 0
+    & (d >= WINDOW & !g_unreleased[rp] | d < WINDOW & g_unreleased[(rp + d) % TAGS])
   ==>
   var b: beat_t;
   begin
@@ -350,6 +354,7 @@ rule "exit drop"
 ==>
 begin
   assert in_buf[0].rogue "line that obeys the sender rule dropped as a tag error";
+  cover "tag in use dropped" in_window(in_buf[0].tag, rp);
   if DROP_COUNTED & count[in_buf[0].set] < COUNT_MAX then
     count[in_buf[0].set] := count[in_buf[0].set] + 1;
   end;
@@ -368,6 +373,7 @@ var l: lane_t;
 begin
   b := in_buf[0];
   assert !b.rogue "rogue line accepted";
+  cover "line accepted ahead of the pointer's line" b.tag != rp & !sb[rp].valid;
   assert !x_open & !x_dropping "first beat inside a line";
 
   -- round robin from the last choice, which with two lanes is the other lane first
@@ -419,6 +425,7 @@ begin
     assert x_open "second beat without a first";
     assert lane[x_lane].state = L_LOAD "second beat at a lane that is not loading";
     assert lane[x_lane].tag = b.line & lane[x_lane].round = b.round "second beat of another line";
+    cover "second beat passes a held write" w_pending & w_set = lane[x_lane].set;
     lane[x_lane].state := L_DECODE;
     x_open := false;
     undefine x_lane;
@@ -572,6 +579,7 @@ rule "core reset"
   g_resets_left > 0
 ==>
 begin
+  g_reset_in_flight := exists t: tag_t do sb[t].valid end;
   g_resets_left := g_resets_left - 1;
   reset_core();
   reset_edges();
@@ -603,6 +611,25 @@ invariant "count equals the lines accepted and not done"
 
 invariant "lines in flight fit the window"
   forall t: tag_t do sb[t].valid -> in_window(t, rp) end;
+
+cover "first beat held by a table write"
+  in_fill > 0 & in_buf[0].first & hold(in_buf[0].set) & in_window(in_buf[0].tag, rp);
+
+cover "first beat waits for a buffer"
+  in_fill > 0 & in_buf[0].first & in_window(in_buf[0].tag, rp)
+  & forall l: lane_t do lane[l].state != L_IDLE end;
+
+cover "release waits for credits"
+  sb[rp].valid & sb[rp].done & credit[rp % 2] < 2;
+
+cover "table write with a line of the other set in a lane"
+  w_pending & count[w_set] = 0 & exists l: lane_t do lane[l].state = L_DECODE end;
+
+cover "two-beat line dropped"
+  ROGUE_LINES = 0 | x_dropping;
+
+cover "reset with lines in flight"
+  RESETS = 0 | g_reset_in_flight;
 
 liveness "every line sent is released and received"
   in_active & !w_pending & in_fill = 0 & !s_partial & !x_open

@@ -2,7 +2,7 @@ package fsed_pkg;
 
   // sizing
   localparam int LANES = 8;
-  localparam int LINE_BUFFERS = 3;
+  localparam int LINE_BUFFERS = 4;
   localparam int BUF_BITS = 2;
   localparam int WINDOW = 8 * LINE_BUFFERS;
   localparam int TAGS = 64;

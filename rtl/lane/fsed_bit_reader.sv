@@ -4,9 +4,10 @@ module fsed_bit_reader (
   input  logic        consume,
 
   input  logic [5:0]  line_last,
+  input  logic [15:0] line_select,
   input  logic [31:0] last_word,
   input  logic [7:0]  last_byte,
-  output logic [3:0]  refill_index,
+  output logic [15:0] refill_select,
   input  logic [31:0] next_word,
 
   input  logic [9:0]  select_a,
@@ -34,9 +35,8 @@ module fsed_bit_reader (
   logic [4:0]  consumed;
   logic [6:0]  remain;
   logic        refill;
-  logic [95:0] incoming;
-  logic [95:0] merged;
-  logic [95:0] shifted;
+  logic [63:0] shifted;
+  logic [63:0] placed;
 
   logic [8:0]  top;
   logic [8:0]  below;
@@ -59,24 +59,27 @@ module fsed_bit_reader (
   assign byte_aligned = {last_word, next_word, 32'd0} >> {last_byte_lane, 3'd0};
   assign bit_aligned = 64'(byte_aligned >> marker_bit);
 
-  // refill, 32 bits placed right below the valid bits
+  // shift by the pair's bits and refill 32 bits right below the valid
+  // ones; the word is placed in parallel with the shift so that the
+  // refill decision only gates the last OR
   assign consumed = 5'(nbits_a) + 5'(nbits_b);
   assign remain = avail - 7'(consumed);
   assign refill = (remain <= 7'd32);
-  assign incoming = {next_word, 64'd0} >> avail;
-  assign merged = {window, 32'd0} | (refill ? incoming : 96'd0);
-  assign shifted = merged << consumed;
+  assign shifted = window << consumed;
+  assign placed = {next_word, 32'd0} >> remain;
 
   always_ff @(posedge clk) begin
     if (load) begin
       window <= bit_aligned;
       avail <= 7'd32 + 7'({last_byte_lane, marker_bit});
-      refill_index <= 4'(last_index - 4'd2);
+      refill_select <= {line_select[1:0], line_select[15:2]};
       position <= {last_index, last_byte_lane, marker_bit};
     end else if (consume) begin
-      window <= shifted[95:32];
+      window <= shifted | (refill ? placed : 64'd0);
       avail <= refill ? 7'(remain + 7'd32) : remain;
-      refill_index <= refill ? 4'(refill_index - 4'd1) : refill_index;
+      if (refill) begin
+        refill_select <= {refill_select[0], refill_select[15:1]};
+      end
       position <= 9'(position - 9'(consumed));
     end
   end

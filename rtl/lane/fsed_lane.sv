@@ -34,8 +34,8 @@ module fsed_lane (
   output logic         st_ecc_uncorr
 );
 
-  // decode steps of a line: the window loads while step is 0, stage 2
-  // runs in steps 2 to 35, table reads issue in 2 to 33, bytes are
+  // steps of a line: the window loads in the idle step, stage 2 runs in
+  // steps 2 to 35, table reads issue in 2 to 33 and byte pairs are
   // written in 4 to 35
   localparam logic [5:0] FIRST_STEP = 6'd2;
   localparam logic [5:0] LAST_READ = 6'd33;
@@ -44,6 +44,7 @@ module fsed_lane (
 
   logic        rst_n_q;
   logic [5:0]  step;
+  logic        idle;
   logic        load;
   logic        consume;
   logic        read_en;
@@ -58,7 +59,8 @@ module fsed_lane (
   logic        line_err;
   logic [31:0] last_word;
   logic [7:0]  last_byte;
-  logic [3:0]  refill_index;
+  logic [15:0] line_select;
+  logic [15:0] refill_select;
   logic [31:0] next_word;
 
   logic        marker_missing;
@@ -68,8 +70,16 @@ module fsed_lane (
   logic [8:0]  field_b;
 
   logic        entry_valid;
-  logic [20:0] entry_a;
-  logic [20:0] entry_b;
+  logic [7:0]  table_symbol_a;
+  logic [8:0]  table_baseline_a;
+  logic [3:0]  table_nbits_a;
+  logic [9:0]  table_select_a;
+  logic        nbits_bad_a;
+  logic [7:0]  table_symbol_b;
+  logic [8:0]  table_baseline_b;
+  logic [3:0]  table_nbits_b;
+  logic [9:0]  table_select_b;
+  logic        nbits_bad_b;
   logic        corrected_a;
   logic        uncorrectable_a;
   logic        corrected_b;
@@ -77,6 +87,7 @@ module fsed_lane (
   logic        corrected;
   logic        uncorrectable;
   logic        nbits_bad;
+  logic        nbits_bad_q;
 
   logic [8:0]  state_a;
   logic [8:0]  state_b;
@@ -97,8 +108,8 @@ module fsed_lane (
   end
 
   // line sequence
-  assign load = (step == 6'd0) & line_ready;
-  assign consume = (step != 6'd0);
+  assign load = idle & line_ready;
+  assign consume = ~idle;
   assign read_en = (step >= FIRST_STEP) & (step <= LAST_READ);
   assign write_en = (step >= FIRST_WRITE);
   assign write_pair = 5'(step - FIRST_WRITE);
@@ -107,10 +118,13 @@ module fsed_lane (
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       step <= 6'd0;
+      idle <= 1'b1;
     end else if (load) begin
       step <= FIRST_STEP;
+      idle <= 1'b0;
     end else if (final_step) begin
       step <= 6'd0;
+      idle <= 1'b1;
     end else if (consume) begin
       step <= step + 6'd1;
     end
@@ -132,11 +146,12 @@ module fsed_lane (
     .release_line (final_step),
     .line_ready   (line_ready),
     .line_last    (line_last),
+    .line_select  (line_select),
     .line_set     (line_set),
     .line_buf     (line_buf),
     .line_err     (line_err),
-    .load         (load),
-    .refill_index (refill_index),
+    .idle         (idle),
+    .refill_select (refill_select),
     .last_word    (last_word),
     .last_byte    (last_byte),
     .next_word    (next_word)
@@ -147,9 +162,10 @@ module fsed_lane (
     .load           (load),
     .consume        (consume),
     .line_last      (line_last),
+    .line_select    (line_select),
     .last_word      (last_word),
     .last_byte      (last_byte),
-    .refill_index   (refill_index),
+    .refill_select  (refill_select),
     .next_word      (next_word),
     .select_a       (select_a),
     .select_b       (select_b),
@@ -174,30 +190,43 @@ module fsed_lane (
     .state_a         (state_a),
     .state_b         (state_b),
     .entry_valid     (entry_valid),
-    .entry_a         (entry_a),
-    .entry_b         (entry_b),
+    .symbol_a        (table_symbol_a),
+    .baseline_a      (table_baseline_a),
+    .nbits_a         (table_nbits_a),
+    .select_a        (table_select_a),
+    .nbits_bad_a     (nbits_bad_a),
     .corrected_a     (corrected_a),
     .uncorrectable_a (uncorrectable_a),
+    .symbol_b        (table_symbol_b),
+    .baseline_b      (table_baseline_b),
+    .nbits_b         (table_nbits_b),
+    .select_b        (table_select_b),
+    .nbits_bad_b     (nbits_bad_b),
     .corrected_b     (corrected_b),
     .uncorrectable_b (uncorrectable_b)
   );
 
   fsed_state_update u_state_update (
-    .clk         (clk),
-    .entry_valid (entry_valid),
-    .entry_a     (entry_a),
-    .entry_b     (entry_b),
-    .nbits_bad   (nbits_bad),
-    .field_a     (field_a),
-    .field_b     (field_b),
-    .state_a     (state_a),
-    .state_b     (state_b),
-    .select_a    (select_a),
-    .select_b    (select_b),
-    .nbits_a     (nbits_a),
-    .nbits_b     (nbits_b),
-    .symbol_a    (symbol_a),
-    .symbol_b    (symbol_b)
+    .clk              (clk),
+    .entry_valid      (entry_valid),
+    .table_symbol_a   (table_symbol_a),
+    .table_baseline_a (table_baseline_a),
+    .table_nbits_a    (table_nbits_a),
+    .table_select_a   (table_select_a),
+    .table_symbol_b   (table_symbol_b),
+    .table_baseline_b (table_baseline_b),
+    .table_nbits_b    (table_nbits_b),
+    .table_select_b   (table_select_b),
+    .field_a          (field_a),
+    .field_b          (field_b),
+    .state_a          (state_a),
+    .state_b          (state_b),
+    .select_a         (select_a),
+    .select_b         (select_b),
+    .nbits_a          (nbits_a),
+    .nbits_b          (nbits_b),
+    .symbol_a         (symbol_a),
+    .symbol_b         (symbol_b)
   );
 
   fsed_line_buffers u_line_buffers (
@@ -216,6 +245,7 @@ module fsed_lane (
   // line errors
   assign corrected = entry_valid & (corrected_a | corrected_b);
   assign uncorrectable = entry_valid & (uncorrectable_a | uncorrectable_b);
+  assign nbits_bad = entry_valid & (nbits_bad_a | nbits_bad_b);
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -225,12 +255,21 @@ module fsed_lane (
       err_stream <= line_err | marker_missing;
       err_ecc <= 1'b0;
     end else begin
-      if ((consume & run_out) | nbits_bad) begin
+      if ((consume & run_out) | nbits_bad_q) begin
         err_stream <= 1'b1;
       end
       if (uncorrectable) begin
         err_ecc <= 1'b1;
       end
+    end
+  end
+
+  // a bad count is registered first to keep it off the stage 1 path
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      nbits_bad_q <= 1'b0;
+    end else begin
+      nbits_bad_q <= nbits_bad;
     end
   end
 
@@ -247,7 +286,7 @@ module fsed_lane (
       st_done <= final_step;
       st_buf <= final_step ? line_buf : '0;
       st_err_ecc <= final_step & err_ecc;
-      st_err_stream <= final_step & (err_stream | run_out | left_over);
+      st_err_stream <= final_step & (err_stream | nbits_bad_q | run_out | left_over);
       st_ecc_corr <= corrected;
       st_ecc_uncorr <= uncorrectable;
     end

@@ -16,12 +16,13 @@ module fsed_lane_ingress (
   input  logic         release_line,
   output logic         line_ready,
   output logic [5:0]   line_last,
+  output logic [15:0]  line_select,
   output logic         line_set,
   output logic [fsed_pkg::BUF_BITS-1:0] line_buf,
   output logic         line_err,
 
-  input  logic         load,
-  input  logic [3:0]   refill_index,
+  input  logic         idle,
+  input  logic [15:0]  refill_select,
   output logic [31:0]  last_word,
   output logic [7:0]   last_byte,
   output logic [31:0]  next_word
@@ -38,8 +39,12 @@ module fsed_lane_ingress (
   logic [255:0] entry0_high;
   logic [255:0] entry1_low;
   logic [255:0] entry1_high;
+  logic [5:0]   arriving_last;
+  logic [15:0]  arriving_select;
   logic [5:0]   last0;
   logic [5:0]   last1;
+  logic [15:0]  select0;
+  logic [15:0]  select1;
   logic         set0;
   logic         set1;
   logic [fsed_pkg::BUF_BITS-1:0] buf0;
@@ -53,8 +58,8 @@ module fsed_lane_ingress (
   logic [31:0]  last_word1;
   logic [7:0]   last_byte0;
   logic [7:0]   last_byte1;
-  logic [3:0]   next_index0;
-  logic [3:0]   next_index1;
+  logic [15:0]  next_select0;
+  logic [15:0]  next_select1;
   logic [31:0]  next_word0;
   logic [31:0]  next_word1;
 
@@ -95,9 +100,15 @@ module fsed_lane_ingress (
     );
   end
 
+  // last byte, and its word as a one-hot select, kept per entry so that
+  // no arithmetic or decoding sits on the window load path
+  assign arriving_last = 6'(bc_len - 7'd1);
+  assign arriving_select = 16'd1 << arriving_last[5:2];
+
   always_ff @(posedge gate_clk[0]) begin
     entry0_low <= bc_data;
-    last0 <= 6'(bc_len - 7'd1);
+    last0 <= arriving_last;
+    select0 <= arriving_select;
     set0 <= bc_set;
     buf0 <= bc_buf;
     err0 <= bc_err;
@@ -109,7 +120,8 @@ module fsed_lane_ingress (
 
   always_ff @(posedge gate_clk[2]) begin
     entry1_low <= bc_data;
-    last1 <= 6'(bc_len - 7'd1);
+    last1 <= arriving_last;
+    select1 <= arriving_select;
     set1 <= bc_set;
     buf1 <= bc_buf;
     err1 <= bc_err;
@@ -121,6 +133,7 @@ module fsed_lane_ingress (
 
   // line being decoded
   assign line_last = read_ptr ? last1 : last0;
+  assign line_select = read_ptr ? select1 : select0;
   assign line_set = read_ptr ? set1 : set0;
   assign line_buf = read_ptr ? buf1 : buf0;
   assign line_err = read_ptr ? err1 : err0;
@@ -130,17 +143,27 @@ module fsed_lane_ingress (
   assign line0 = {entry0_high, entry0_low};
   assign line1 = {entry1_high, entry1_low};
 
-  assign last_word0 = line0[32*last0[5:2] +: 32];
-  assign last_word1 = line1[32*last1[5:2] +: 32];
+  // while idle the next word is the one below the last word
+  assign next_select0 = idle ? {select0[0], select0[15:1]} : refill_select;
+  assign next_select1 = idle ? {select1[0], select1[15:1]} : refill_select;
+
+  always_comb begin
+    last_word0 = 32'd0;
+    last_word1 = 32'd0;
+    next_word0 = 32'd0;
+    next_word1 = 32'd0;
+    for (int i = 0; i < 16; i++) begin
+      last_word0 |= {32{select0[i]}} & line0[32*i +: 32];
+      last_word1 |= {32{select1[i]}} & line1[32*i +: 32];
+      next_word0 |= {32{next_select0[i]}} & line0[32*i +: 32];
+      next_word1 |= {32{next_select1[i]}} & line1[32*i +: 32];
+    end
+  end
+
   assign last_byte0 = last_word0[8*last0[1:0] +: 8];
   assign last_byte1 = last_word1[8*last1[1:0] +: 8];
   assign last_word = read_ptr ? last_word1 : last_word0;
   assign last_byte = read_ptr ? last_byte1 : last_byte0;
-
-  assign next_index0 = load ? 4'(last0[5:2] - 4'd1) : refill_index;
-  assign next_index1 = load ? 4'(last1[5:2] - 4'd1) : refill_index;
-  assign next_word0 = line0[32*next_index0 +: 32];
-  assign next_word1 = line1[32*next_index1 +: 32];
   assign next_word = read_ptr ? next_word1 : next_word0;
 
 endmodule

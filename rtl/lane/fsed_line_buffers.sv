@@ -15,18 +15,21 @@ module fsed_line_buffers (
 
   localparam int BUFFERS = fsed_pkg::LINE_BUFFERS;
 
-  logic [511:0] line [BUFFERS];
+  logic [512*BUFFERS-1:0] lines;
   logic [255:0] selected;
 
   // storage, one gate per byte pair
   for (genvar b = 0; b < BUFFERS; b++) begin : gen_buf
     for (genvar j = 0; j < 32; j++) begin : gen_pair
+      logic        pair_en;
       logic        pair_clk;
       logic [15:0] pair_q;
 
+      assign pair_en = write_en & (write_buf == fsed_pkg::BUF_BITS'(b)) & (write_pair == 5'(j));
+
       clock_gate u_gate (
         .clk     (clk),
-        .en      (write_en & (write_buf == b) & (write_pair == j)),
+        .en      (pair_en),
         .test_en (scan_en),
         .gclk    (pair_clk)
       );
@@ -35,22 +38,24 @@ module fsed_line_buffers (
         pair_q <= write_data;
       end
 
-      assign line[b][16*j +: 16] = pair_q;
+      assign lines[512*b + 16*j +: 16] = pair_q;
     end
   end
 
-  // read port
+  // read port, an AND-OR over every beat of every buffer
   always_comb begin
     selected = 256'd0;
     for (int b = 0; b < BUFFERS; b++) begin
-      if (rd_buf == fsed_pkg::BUF_BITS'(b)) begin
-        selected = rd_beat ? line[b][511:256] : line[b][255:0];
+      for (int beat = 0; beat < 2; beat++) begin
+        if (rd_valid && rd_buf == fsed_pkg::BUF_BITS'(b) && rd_beat == 1'(beat)) begin
+          selected |= lines[512*b + 256*beat +: 256];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_data <= rd_valid ? selected : 256'd0;
+    rd_data <= selected;
   end
 
 endmodule

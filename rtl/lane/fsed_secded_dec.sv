@@ -1,6 +1,7 @@
 module fsed_secded_dec (
   input  logic [26:0] code,
   output logic [20:0] data,
+  output logic [20:0] data_flip,
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -15,6 +16,7 @@ module fsed_secded_dec (
   logic        parity;
   logic        single;
   logic [26:0] position;
+  logic [26:0] flip;
   logic [26:0] fixed;
 
   // syndrome and overall parity
@@ -32,12 +34,18 @@ module fsed_secded_dec (
 
   // correction of one bit
   assign position = 27'd1 << syndrome;
-  assign fixed = single ? (code ^ position) : code;
+  assign flip = single ? position : 27'd0;
+  assign fixed = code ^ flip;
 
   // data positions
   assign data[0] = fixed[3];
   assign data[3:1] = fixed[7:5];
   assign data[10:4] = fixed[15:9];
   assign data[20:11] = fixed[26:17];
+
+  assign data_flip[0] = flip[3];
+  assign data_flip[3:1] = flip[7:5];
+  assign data_flip[10:4] = flip[15:9];
+  assign data_flip[20:11] = flip[26:17];
 
 endmodule

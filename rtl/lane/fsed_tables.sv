@@ -13,10 +13,18 @@ module fsed_tables (
   input  logic [8:0]  state_b,
 
   output logic        entry_valid,
-  output logic [20:0] entry_a,
-  output logic [20:0] entry_b,
+  output logic [7:0]  symbol_a,
+  output logic [8:0]  baseline_a,
+  output logic [3:0]  nbits_a,
+  output logic [9:0]  select_a,
+  output logic        nbits_bad_a,
   output logic        corrected_a,
   output logic        uncorrectable_a,
+  output logic [7:0]  symbol_b,
+  output logic [8:0]  baseline_b,
+  output logic [3:0]  nbits_b,
+  output logic [9:0]  select_b,
+  output logic        nbits_bad_b,
   output logic        corrected_b,
   output logic        uncorrectable_b
 );
@@ -202,17 +210,25 @@ module fsed_tables (
     endcase
   end
 
-  // correction
-  fsed_secded_dec u_secded_a (
+  // correction and bit count decode
+  fsed_entry_decode u_decode_a (
     .code          (word_a[26:0]),
-    .data          (entry_a),
+    .symbol        (symbol_a),
+    .baseline      (baseline_a),
+    .nbits         (nbits_a),
+    .select        (select_a),
+    .nbits_bad     (nbits_bad_a),
     .corrected     (corrected_a),
     .uncorrectable (uncorrectable_a)
   );
 
-  fsed_secded_dec u_secded_b (
+  fsed_entry_decode u_decode_b (
     .code          (word_b[26:0]),
-    .data          (entry_b),
+    .symbol        (symbol_b),
+    .baseline      (baseline_b),
+    .nbits         (nbits_b),
+    .select        (select_b),
+    .nbits_bad     (nbits_bad_b),
     .corrected     (corrected_b),
     .uncorrectable (uncorrectable_b)
   );

@@ -1,0 +1,23 @@
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# The lane's supply pins are its M6 straps, where the top's M7 straps land.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# table macros
+# Their supply pins are M4 bars across the whole width, reached by the M5
+# straps that pass over them.
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_256x32 \
+  -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid tables -layers {M4 M5}

@@ -1,0 +1,59 @@
+export DESIGN_NAME = fsed_top
+export PLATFORM = asap7
+export SDC_FILE = $(FSED_ROOT)/constraints/fsed_top.sdc
+TOP_FLOW = $(FSED_ROOT)/flow/fsed_top
+
+# synthesis
+# The lanes are black boxes with the ports of the lane's RTL (top.mk writes
+# them as a module of their own).
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_BLACKBOXES = fsed_lane
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# lane views
+# FSED_LANE_LEF and FSED_LANE_LIBS come from top.mk: the lane's own views
+# once written, else the stand-in outline.
+export ADDITIONAL_LEFS = $(FSED_LANE_LEF)
+
+# corners: setup at SS, hold at SS and FF
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter %_slow.lib,$(FSED_LANE_LIBS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter %_fast.lib,$(FSED_LANE_LIBS))
+
+# outline
+# Four lanes and three channels across, two lanes and the spine up, with a
+# margin all round for the pins' wires. The lane's size is read from its LEF.
+export FSED_CHANNEL = 9.990
+export FSED_SPINE = 60.210
+export FSED_MARGIN = 5.130
+LANE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(FSED_LANE_LEF))
+DIE_WIDTH := $(shell awk -v w=$(word 1,$(LANE_SIZE)) 'BEGIN {printf "%.3f", 4 * w + 3 * $(FSED_CHANNEL) + 2 * $(FSED_MARGIN)}')
+DIE_HEIGHT := $(shell awk -v h=$(word 2,$(LANE_SIZE)) 'BEGIN {printf "%.3f", 2 * h + $(FSED_SPINE) + 2 * $(FSED_MARGIN)}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(FSED_MARGIN) $(FSED_MARGIN) \
+  $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(FSED_MARGIN), $(DIE_HEIGHT) - $(FSED_MARGIN)}')
+
+# floorplan, pins and grid
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.45
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+
+# clock tree
+export FSED_TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
