@@ -53,7 +53,10 @@ Stream errors
 
 Each of these makes the line malformed. The line is still decoded to the end,
 released with ``err`` and sets ``STATUS.STREAM_ERR``. Its output data is not
-defined.
+defined, and neither are the table entries it reads after the fault, so the
+``ECC_CORR`` and ``ECC_UNCORR`` events of a malformed line are not defined
+either. A ``len`` of 1 to 4 is always malformed, since the initial states and
+the end marker need 37 bits.
 
 ==============================  =================================================
 Fault                           Rule

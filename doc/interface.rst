@@ -86,15 +86,17 @@ Byte ``k`` of the line is ``in_data[8*(k%32)+7 : 8*(k%32)]`` of beat ``k/32``.
 Bytes at and above ``in_len`` are ignored.
 
 The sender may send a line with tag ``t`` only while
-``(t - in_release) mod 64 < WINDOW``, using any value of ``in_release`` seen
-since ``in_active`` rose, and only while no other line with tag ``t`` is
-unreleased. ``in_release`` only moves forward while the core domain is out of
-reset, so an old value is always safe. A line that breaks this rule is a tag
+``(t - r) mod 64 < WINDOW``, where ``r`` is the latest value of ``in_release``
+it has seen since ``in_active`` rose, and only after the previous line with tag
+``t`` has been released, which the sender sees as ``in_release`` stepping past
+``t``. ``in_release`` only moves forward while the core domain is out of reset,
+so a value a few cycles old is safe. A line that breaks this rule is a tag
 error.
 
 ``in_active`` is low while the core domain is in reset and rises in the first
-cycle in which beats can be taken. When it falls, every line not yet released
-is lost, a line whose first beat was taken but not its last is abandoned, and
+cycle in which beats can be taken. While it is low the sender may drop
+``in_valid`` without the beat being taken. When it falls, every line not yet
+released is lost, a line whose first beat was taken but not its last is abandoned, and
 the sender restarts with a first beat and tag 0 onwards once ``in_active`` is
 high again. ``in_release`` is 0 after reset.
 
@@ -137,7 +139,9 @@ at least two credits, and its two beats take two. A receiver may hold at most
 ``CREDIT_MAX`` credits outstanding. ``outN_active`` is low while the core
 domain is in reset and rises in the first cycle in which credits are counted.
 When it falls the receiver takes back every outstanding credit, and it may
-return credits again from the cycle in which ``outN_active`` is high.
+return credits again from the cycle in which ``outN_active`` is high. A line
+whose first beat was sent but not its second when ``outN_active`` fell is lost,
+and the receiver discards that beat.
 
 ``in_release`` steps from tag ``t`` to ``t + 1`` (mod 64) after tag ``t`` is
 chosen for release. A tag that was never sent is waited for, so the sender

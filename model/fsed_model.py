@@ -1,9 +1,4 @@
-"""Reference model of the Dhule-FSED line format.
-
-Follows the chapter Line and table format of the specification: table build,
-encoder, decoder with its error flags, SEC-DED of a table entry, and the APB
-write words of a table set.
-"""
+"""Reference model of the line and table format of the specification."""
 
 from dataclasses import dataclass, field
 from typing import NamedTuple, Optional, Sequence

@@ -217,12 +217,11 @@ begin
 end;
 
 -- sender offers: 0 nothing new, 1 the second beat of its line, 2 to 5 a line
--- at offset 0 or 1 from in_release with one or two beats, 6 to 13 a tag error
--- at offset 0 to 3: out of the window ahead of the line at the release
--- pointer, or the tag of a line sent and not yet released
-function offer_ok(offer: 0..13; s: set_t; ws: set_t): boolean;
+-- at offset 0 or 1 from in_release with one or two beats, 6 to 9 a tag error:
+-- a tag out of the window, sent ahead of the line at the release pointer so
+-- that the pointer cannot move before it reaches the exit
+function offer_ok(offer: 0..9; s: set_t; ws: set_t): boolean;
 var t: tag_t;
-var d: tag_t;
 begin
   if offer = 0 then
     return s = ws;
@@ -232,13 +231,11 @@ begin
     t := (c.rp + (offer - 2) / 2) % TAGS;
     return c.in_active & !s_valid & !s_second & !s_sent[t];
   else
-    d := (offer - 6) / 2;
-    return c.in_active & !s_valid & !s_second & g_rogue_left > 0
-      & (d >= WINDOW & !g_unreleased[c.rp] | d < WINDOW & g_unreleased[(c.rp + d) % TAGS]);
+    return c.in_active & !s_valid & !s_second & g_rogue_left > 0 & !g_unreleased[c.rp];
   end;
 end;
 
-ruleset offer: 0..13; s: set_t; credit0: boolean; credit1: boolean; apb: 0..1; ws: set_t do
+ruleset offer: 0..9; s: set_t; credit0: boolean; credit1: boolean; apb: 0..1; ws: set_t do
 rule "cycle"
   offer_ok(offer, s, ws)
   & (apb = 1 | offer < 2 | s = ws)
@@ -274,7 +271,7 @@ begin
     if offer <= 5 then
       t := (c.rp + (offer - 2) / 2) % TAGS;
     else
-      t := (c.rp + (offer - 6) / 2) % TAGS;
+      t := (c.rp + WINDOW + (offer - 6) / 2) % TAGS;
     end;
     beats := (offer % 2) + 1;
     b.first := true;
@@ -361,7 +358,6 @@ begin
         in_window(head.tag, c.rp) & forall k: lane_t do c.reserved[k] end;
       if !in_window(head.tag, c.rp) | c.sb[head.tag].valid then
         assert head.rogue "line that obeys the sender rule dropped as a tag error";
-        cover "tag in use dropped" in_window(head.tag, c.rp);
         n.x_dropping := !head.last;
         pop := true;
       elsif !(c.w_pending & c.w_set = head.set)

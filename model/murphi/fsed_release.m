@@ -354,7 +354,6 @@ rule "exit drop"
 ==>
 begin
   assert in_buf[0].rogue "line that obeys the sender rule dropped as a tag error";
-  cover "tag in use dropped" in_window(in_buf[0].tag, rp);
   if DROP_COUNTED & count[in_buf[0].set] < COUNT_MAX then
     count[in_buf[0].set] := count[in_buf[0].set] + 1;
   end;
@@ -624,6 +623,9 @@ cover "release waits for credits"
 
 cover "table write with a line of the other set in a lane"
   w_pending & count[w_set] = 0 & exists l: lane_t do lane[l].state = L_DECODE end;
+
+cover "tag in use dropped"
+  ROGUE_LINES = 0 | in_fill > 0 & in_buf[0].first & in_window(in_buf[0].tag, rp) & sb[in_buf[0].tag].valid;
 
 cover "two-beat line dropped"
   ROGUE_LINES = 0 | x_dropping;

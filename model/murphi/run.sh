@@ -32,6 +32,9 @@ configs=(
 failures=0
 for entry in "${configs[@]}"; do
   read -r name model expect settings <<< "$entry"
+  if [ -n "${MODEL_ONLY:-}" ] && [ "$name" != "$MODEL_ONLY" ]; then
+    continue
+  fi
   source="$out/$name.m"
   cp "$here/$model.m" "$source"
   for setting in $settings; do
@@ -62,8 +65,11 @@ for entry in "${configs[@]}"; do
     result="timeout"
   elif grep -q "No error found" "$out/$name.log" && [ "$status" -eq 0 ]; then
     result="pass"
-  elif grep -q "error(s) found" "$out/$name.log"; then
-    result=$(grep -m1 -A2 "error trace for the error" "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//')
+  elif grep -q "error trace for the error" "$out/$name.log"; then
+    result=$(grep -m1 -A2 "error trace for the error" "$out/$name.log" | tail -1 \
+             | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: /assertion: /')
+  elif grep -q "not hit" "$out/$name.log"; then
+    result="cover not hit: $(grep "not hit" "$out/$name.log" | sed 's/^[[:space:]]*cover //; s/ not hit//' | paste -sd, -)"
   else
     result="no result (exit $status)"
   fi
