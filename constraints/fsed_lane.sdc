@@ -5,14 +5,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } elseif {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } else {
-  error "fsed_lane.sdc: set SIGNOFF_MODE to func or shift"
+  error "fsed_lane.sdc: set SIGNOFF_MODE to func, shift or both"
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift both}} {
   error "fsed_lane.sdc: unknown mode $mode"
 }
 
 # core clock
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get {func 1000 shift 10000 both 1000} $mode]
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -35,10 +35,18 @@ set_timing_derate -late -cell_check 1.10 $table_macro
 # test controls
 # Scan shift holds scan_en and test_mode high and the functional mode holds
 # both low, so each mode times only its own paths through the scan muxes and
-# clock gate test enables.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports scan_en]
-set_case_analysis $test_level [get_ports test_mode]
+# clock gate test enables. The flow's own mode (both) leaves them free and
+# times shift paths at the functional period, so that its hold repair also
+# covers the scan links, among them those behind the clock gates, which
+# OpenSTA leaves untimed while a gate's SE is held at 1.
+if {$mode ne "both"} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports scan_en]
+  set_case_analysis $test_level [get_ports test_mode]
+} else {
+  # Both controls are static in every real mode, so no path starts at them.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -53,8 +61,8 @@ set_load 5 [all_outputs]
 # port 4 ns of its 10 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget [dict get {func 400 shift 4000} $mode]
-set output_budget [dict get {func 500 shift 4000} $mode]
+set input_budget [dict get {func 400 shift 4000 both 400} $mode]
+set output_budget [dict get {func 500 shift 4000 both 500} $mode]
 set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]

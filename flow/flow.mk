@@ -8,7 +8,7 @@ export PYTHON_EXE
 STAMP := flow/common/stamp.sh
 FLOW_THREADS ?= 8
 
-.PHONY: kit lane-synth lane-floorplan lane-place lane-checks lane-report FORCE
+.PHONY: kit lane-synth lane-outline lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early lane-checks lane-report FORCE
 FORCE:
 
 # restricted kit
@@ -56,24 +56,41 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(LANE_DONT_USE)"
 
 LANE_FLOW_FILES = flow/fsed_lane/config.mk build/kit/asap7.in
+LANE_ROUTE_FILES = $(LANE_FLOW_FILES) flow/fsed_lane/config_route.mk
 
+# Synthesis maps for ABC_CLOCK_PERIOD_IN_PS and reads no constraints.
 $(LANE_STAMPS)/synth.in: FORCE build/kit/asap7.done
-	@$(STAMP) $@ $(LANE_VERILOG) constraints/fsed_lane.sdc $(LANE_FLOW_FILES) -- $(LANE_ORFS)
+	@$(STAMP) $@ $(LANE_VERILOG) flow/fsed_lane/config.mk build/kit/asap7.in -- $(LANE_ORFS)
 
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.in $(if $(wildcard $(LANE_RESULTS)/1_synth.odb),,FORCE)
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.v
-	cp constraints/fsed_lane.sdc $(LANE_RESULTS)/1_synth.sdc
 	touch $@
 
 lane-synth: $(LANE_STAMPS)/synth.done
 
-$(LANE_STAMPS)/floorplan.in: FORCE $(LANE_STAMPS)/synth.done
-	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.v $(LANE_RESULTS)/1_synth.sdc $(LANE_FLOW_FILES) \
+# The outline follows the synthesized netlist until RTL freeze.
+LANE_OUTLINE := $(LANE_DIR)/outline.mk
+
+$(LANE_STAMPS)/outline.in: FORCE $(LANE_STAMPS)/synth.done
+	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.odb flow/fsed_lane/outline.tcl
+
+$(LANE_OUTLINE): $(LANE_STAMPS)/outline.in
+	@mkdir -p $(LANE_DIR)/reports
+	OUTLINE_DB=$(LANE_RESULTS)/1_synth.odb OUTLINE_MK=$@ OUTLINE_REPORT=$(LANE_DIR)/reports/outline.rpt \
+	  openroad -exit -no_init -threads 1 flow/fsed_lane/outline.tcl > $(LANE_DIR)/logs/outline.log 2>&1 \
+	  || { tail -5 $(LANE_DIR)/logs/outline.log; exit 1; }
+	@cat $(LANE_DIR)/reports/outline.rpt
+
+lane-outline: $(LANE_OUTLINE)
+
+$(LANE_STAMPS)/floorplan.in: FORCE $(LANE_STAMPS)/synth.done $(LANE_OUTLINE)
+	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.v constraints/fsed_lane.sdc $(LANE_OUTLINE) $(LANE_FLOW_FILES) \
 	  flow/fsed_lane/macros.tcl flow/fsed_lane/pins.tcl flow/fsed_lane/pdn.tcl \
 	  flow/fsed_lane/floorplan_post.tcl flow/common/scan.tcl -- $(LANE_ORFS)
 
 $(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.in $(if $(wildcard $(LANE_RESULTS)/2_floorplan.odb),,FORCE)
+	cp constraints/fsed_lane.sdc $(LANE_RESULTS)/1_synth.sdc
 	$(LANE_ORFS) do-floorplan
 	cp constraints/fsed_lane.sdc $(LANE_RESULTS)/2_floorplan.sdc
 	touch $@
@@ -93,6 +110,79 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.in $(if $(wildcard $(LANE_RESULT
 	touch $@
 
 lane-place: $(LANE_STAMPS)/place.done
+
+# From the clock tree on, the flow times the functional and the shift paths
+# in one mode (both, in the SDC), and every stage reads the SDC with the tree
+# marked as built, so that the port budgets count from the tree's mean
+# arrival.
+LANE_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(LANE_ORFS)) \
+  LANE_SDC=$(FSED_ROOT)/constraints/fsed_lane.sdc
+define lane_built_sdc
+	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_lane.sdc; } > $(1)
+endef
+
+# clock tree, with timing repair in its POST_CTS_TCL
+$(LANE_STAMPS)/cts.in: FORCE $(LANE_STAMPS)/place.done
+	@$(STAMP) $@ $(LANE_RESULTS)/3_place.odb constraints/fsed_lane.sdc $(LANE_ROUTE_FILES) \
+	  flow/fsed_lane/cts_pre.tcl flow/fsed_lane/cts_post.tcl -- $(LANE_ORFS_BUILT)
+
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.in $(if $(wildcard $(LANE_RESULTS)/4_cts.odb),,FORCE)
+	cp constraints/fsed_lane.sdc $(LANE_RESULTS)/3_place.sdc
+	$(LANE_ORFS_BUILT) do-4_1_cts do-4_cts
+	$(call lane_built_sdc,$(LANE_RESULTS)/4_cts.sdc)
+	touch $@
+
+lane-cts: $(LANE_STAMPS)/cts.done
+
+# global route with repair and antenna repair, then detailed route to M6
+# Detailed routing starts only when global routing left no overflow and
+# setup at the slow corner is within 20 ps.
+$(LANE_STAMPS)/route.in: FORCE $(LANE_STAMPS)/cts.done
+	@$(STAMP) $@ $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_ROUTE_FILES) \
+	  scripts/check_global_route.py -- $(LANE_ORFS_BUILT)
+
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.in $(if $(wildcard $(LANE_RESULTS)/5_2_route.odb),,FORCE)
+	$(LANE_ORFS_BUILT) do-5_1_grt
+	$(call lane_built_sdc,$(LANE_RESULTS)/5_1_grt.sdc)
+	$(PYTHON_EXE) scripts/check_global_route.py $(LANE_DIR)/logs/5_1_grt.log $(LANE_DIR)/logs/5_1_grt.json -20
+	$(LANE_ORFS_BUILT) do-5_2_route
+	touch $@
+
+lane-route: $(LANE_STAMPS)/route.done
+
+# fill, final report with extraction, and the GDS merged with the kit's
+# cells; the table macro has no layout in the kit and stays a black box
+$(LANE_STAMPS)/final.in: FORCE $(LANE_STAMPS)/route.done
+	@$(STAMP) $@ $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_ROUTE_FILES) \
+	  -- $(LANE_ORFS_BUILT)
+
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.in $(if $(wildcard $(LANE_RESULTS)/6_final.gds),,FORCE)
+	$(LANE_ORFS_BUILT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call lane_built_sdc,$(LANE_RESULTS)/5_route.sdc)
+	$(LANE_ORFS_BUILT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+lane-final: $(LANE_STAMPS)/final.done
+
+# views for the top: the abstract and a timing model at each corner, each
+# corner in its own session
+LANE_VIEWS := $(LANE_DIR)/views
+
+$(LANE_STAMPS)/views.in: FORCE $(LANE_STAMPS)/final.done
+	@$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef constraints/fsed_lane.sdc \
+	  flow/fsed_lane/views.tcl build/kit/asap7.in
+
+$(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.in
+	@mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	  KIT_DIR=$(KIT_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_lane.sdc \
+	    $(LANE_OPENROAD) flow/fsed_lane/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+lane-views: $(LANE_STAMPS)/views.done
 
 # checks of the placed lane
 LANE_CHECK_LIBS = $(sort $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
@@ -114,6 +204,10 @@ lane-checks: lane-place
 	  $(LANE_OPENROAD) scripts/check_lane_targets.tcl > $(LANE_DIR)/checks/targets.log 2>&1 || status=1; \
 	grep "^check_lane_targets:" $(LANE_DIR)/checks/targets.log || { echo "check_lane_targets: FAIL no verdict"; status=1; }; \
 	exit $$status
+
+# constraints and taps of the placed lane against its limits
+lane-early: lane-place
+	signoff run signoff/fsed_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/fsed_lane.early
 
 # placed timing at the slow corner, density map and layout picture
 lane-report: lane-place

@@ -23,13 +23,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline gives 56% starting utilization, standard cells and macros over
-# the core, on the netlist at the floorplan, as derived in the run record
-# "Lane placement 2", section Outline. The core is 4 rows and 20 sites inside
-# the die. Its height is 8k+4 rows, which puts its north edge, and the macros
-# flush with it, on the macros' M4 pin tracks.
-export DIE_AREA = 0 0 96.282 96.12
-export CORE_AREA = 1.08 1.08 95.202 95.04
+# Until RTL freeze the outline follows the netlist. outline.tcl derives it
+# from 56% starting utilization and writes DIE_AREA and CORE_AREA here.
+-include $(WORK_HOME)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FSED_ROOT)/flow/fsed_lane/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -44,3 +40,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FSED_ROOT)/flow/fsed_lane/place_skip_io
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FSED_ROOT)/flow/fsed_lane/place_repair_post.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+include $(FSED_ROOT)/flow/fsed_lane/config_route.mk

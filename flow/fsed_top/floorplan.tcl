@@ -140,9 +140,10 @@ foreach row [$block getRows] {
 utl::info FLW 902 "rows: $rows_before before, [llength [$block getRows]] in the spine and the clock channel"
 
 # pins
-# South and north pins stand on M7 tracks, two tracks apart, next to the
-# middle channel, so the buses run straight over the inner lanes into the
-# spine's middle. West pins stand on M4 within the spine's height.
+# The stream and output buses run on M7 over the inner lanes and drop into
+# the spine between the pin rows of lanes 5 and 6 (south) and of lanes 1 and
+# 2 (north), where no lane pin needs the spine's edge. West pins stand on M4
+# within the spine's height.
 proc layer_track {layer direction} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -152,10 +153,6 @@ proc layer_track {layer direction} {
     lassign [$grid getGridPatternY 0] origin count step
   }
   return [list [expr {$origin / double($dbu)}] [expr {$step / double($dbu)}]]
-}
-
-proc snap {value origin step} {
-  return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
 proc ports_of {patterns} {
@@ -170,8 +167,32 @@ proc ports_of {patterns} {
   return $names
 }
 
-# places pins from start along an edge, towards the given direction, every spacing tracks
-proc place_edge_pins {names edge layer start direction spacing} {
+proc pin_span {inst} {
+  set x0 1e9
+  set x1 -1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [box_um [$iterm getBBox]] left - right
+    set x0 [expr {min($x0, $left)}]
+    set x1 [expr {max($x1, $right)}]
+  }
+  return [list $x0 $x1]
+}
+
+proc near_any {position spots} {
+  foreach spot $spots {
+    if {abs($spot - $position) < 0.5} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# places pins centred on centre along an edge, every spacing tracks, clear of
+# the reserved positions; returns the first and last position used
+proc place_edge_pins {names edge layer centre spacing {reserved {}}} {
   global die_x1 die_y1
   if {$edge in {south north}} {
     lassign [layer_track $layer x] origin step
@@ -182,9 +203,14 @@ proc place_edge_pins {names edge layer start direction spacing} {
     set size [list 0.512 0.024]
     set fixed [expr {$edge eq "west" ? 0 : $die_x1}]
   }
-  set position [snap $start $origin $step]
-  set pitch [expr {$direction * $spacing * $step}]
+  set pitch [expr {$spacing * $step}]
+  set start [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
+  set position [expr {$origin + round(($start - $origin) / $step) * $step}]
+  set first $position
   foreach name $names {
+    while {[near_any $position $reserved]} {
+      set position [expr {$position + $pitch}]
+    }
     if {$edge in {south north}} {
       set location [list $position $fixed]
     } else {
@@ -192,41 +218,38 @@ proc place_edge_pins {names edge layer start direction spacing} {
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary
+    set last $position
     set position [expr {$position + $pitch}]
   }
-  return [expr {$position - $pitch}]
+  return [list $first $last]
 }
 
-set pin_gap 0.5
+# clock and reset in the middle of the clock channel, the stream around them
+lassign [layer_track M7 x] m7_origin m7_step
+set clock_x [expr {$m7_origin + round(($clock_x - $m7_origin) / $m7_step) * $m7_step}]
+set reset_x [expr {$clock_x + 4 * $m7_step}]
+place_edge_pins {clk} south M7 $clock_x 1
+place_edge_pins {rst_n} south M7 $reset_x 1
+lassign [pin_span [dict get $lanes 5]] - south_x0
+lassign [pin_span [dict get $lanes 6]] south_x1
+set stream [ports_of {in_data[*] in_valid in_ready in_last in_active in_tag[*] in_set in_len[*] in_release[*]}]
+lassign [place_edge_pins $stream south M7 [expr {($south_x0 + $south_x1) / 2}] 3 \
+  [list $clock_x $reset_x]] first last
+utl::info FLW 903 [format "stream pins %.1f to %.1f um, lane pins end at %.1f and start at %.1f um" \
+  $first $last $south_x0 $south_x1]
 
-# compressed stream on the south edge: the beat over lane 5, the header and
-# handshake over lane 6, around the clock and reset in the middle channel
-place_edge_pins {clk} south M7 $clock_x 1 1
-place_edge_pins {rst_n} south M7 [expr {$clock_x + 1.0}] 1 1
-set stream_west [ports_of {in_data[*]}]
-set stream_east [ports_of {in_valid in_ready in_last in_active in_tag[*] in_set in_len[*] in_release[*]}]
-set end [place_edge_pins $stream_west south M7 [expr {$clock_x0 - $pin_gap}] -1 2]
-if {$end < [lindex [box_um [[dict get $lanes 5] getBBox]] 0]} {
-  error "floorplan: the input beat does not fit over lane 5"
-}
-place_edge_pins $stream_east south M7 [expr {$clock_x1 + $pin_gap}] 1 2
-
-# output channels on the north edge: channel 0 over lane 1, channel 1 over lane 2
-set north_channel [channel_between [dict get $lanes 1] [dict get $lanes 2]]
-lassign $north_channel north_x0 - north_x1
-set end [place_edge_pins [ports_of {out0_*}] north M7 [expr {$north_x0 - $pin_gap}] -1 2]
-if {$end < [lindex [box_um [[dict get $lanes 1] getBBox]] 0]} {
-  error "floorplan: output channel 0 does not fit over lane 1"
-}
-set end [place_edge_pins [ports_of {out1_*}] north M7 [expr {$north_x1 + $pin_gap}] 1 2]
-if {$end > [lindex [box_um [[dict get $lanes 2] getBBox]] 2]} {
-  error "floorplan: output channel 1 does not fit over lane 2"
-}
+# output channels on the north edge, channel 0 to the west of channel 1
+lassign [pin_span [dict get $lanes 1]] - north_x0
+lassign [pin_span [dict get $lanes 2]] north_x1
+lassign [place_edge_pins [ports_of {out0_* out1_*}] north M7 [expr {($north_x0 + $north_x1) / 2}] 2] \
+  first last
+utl::info FLW 904 [format "output pins %.1f to %.1f um, lane pins end at %.1f and start at %.1f um" \
+  $first $last $north_x0 $north_x1]
 
 # APB, interrupt and test on the west edge, within the spine
 set west_pins [ports_of {apb_* irq test_mode scan_en scan_in[*] scan_out[*]}]
-set end [place_edge_pins $west_pins west M4 [expr {$spine_y1 - 2.0}] -1 4]
-if {$end < $spine_y0 + 2.0} {
+lassign [place_edge_pins $west_pins west M4 [expr {($spine_y0 + $spine_y1) / 2}] 4] first last
+if {$first < $spine_y0 + 2.0 || $last > $spine_y1 - 2.0} {
   error "floorplan: the west pins do not fit the spine"
 }
 

@@ -67,5 +67,5 @@ write_timing_model -library_name fsed_lane_$corner -cell_name fsed_lane $views/f
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/fsed_lane.lef
 }
-utl::info FLW 903 "fsed_lane $corner views from $stage written to $views"
+utl::info FLW 910 "fsed_lane $corner views from $stage written to $views"
 report_clock_latency -clock core_clk
