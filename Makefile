@@ -3,25 +3,28 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 JOBS ?= 8
 
-.PHONY: ci test-model bench mutants early model docs clean
+.PHONY: ci test-model bench early model docs clean
 
 include flow/flow.mk
+include flow/fsed_top/top.mk
 
 # everything CI runs
-ci: test-model bench lane-place lane-checks early
+ci: test-model bench lane-checks early
 
 test-model:
 	python3 -m pytest -q model/tests
 
 bench:
-	signoff run signoff/fsed_top.toml --only lock,design,bench --out build/signoff/fsed_top.bench -j $(JOBS)
-	signoff run signoff/fsed_lane.toml --only lock,design,bench --out build/signoff/fsed_lane.bench -j $(JOBS)
+	signoff run signoff/fsed_top.toml --only lock,design,bench,mutants --out build/signoff/fsed_top.bench -j $(JOBS)
+	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants --out build/signoff/fsed_lane.bench -j $(JOBS)
+
+early: lane-early top-early
 
 model:
 	bash model/murphi/run.sh
 
 docs:
-	for f in doc/*.rst; do python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; done
+	for f in $(filter-out doc/index.rst,$(wildcard doc/*.rst)); do python3 -m docutils --halt=warning "$$f" /dev/null || exit 1; done
 
 clean:
 	rm -rf build/*

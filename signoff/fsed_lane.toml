@@ -37,3 +37,9 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# power over the measured window of the workload run
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

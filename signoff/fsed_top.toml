@@ -24,3 +24,9 @@ name = "fsed_lane"
 lef = "build/fsed_lane/views/fsed_lane.lef"
 gds = "build/fsed_lane/results/6_final.gds"
 lib = { slow = "build/fsed_lane/views/fsed_lane_slow.lib", fast = "build/fsed_lane/views/fsed_lane_fast.lib", typical = "build/fsed_lane/views/fsed_lane_typical.lib" }
+
+# power over the measured window of the workload run
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

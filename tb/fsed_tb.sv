@@ -7,9 +7,9 @@ module fsed_tb;
   // vector files written by tests/gen_cases.py
   localparam int RECORD_BITS = 1632;
   localparam int MAX_RECORDS = 400;
-  localparam int TABLE_COUNT = 8;
+  localparam int TABLE_COUNT = 9;
   localparam int ENTRIES = 512;
-  localparam int ECC_CASES = 80;
+  localparam int ECC_CASES = 160;
 
   localparam int TABLE_A = 0;
   localparam int TABLE_A_BAD = 1;
@@ -19,6 +19,7 @@ module fsed_tb;
   localparam int TABLE_N = 5;
   localparam int TABLE_N_ALT = 6;
   localparam int TABLE_M_BAD = 7;
+  localparam int TABLE_M_ONES = 8;
 
   localparam int KIND_NORMAL = 0;
   localparam int KIND_MISSING_MARKER = 1;
@@ -419,6 +420,8 @@ module fsed_tb;
   int exp_source [64][64];
   logic [511:0] exp_data_a [64];
   logic [511:0] exp_data_b [64];
+  bit exp_set [64];
+  int widen_next = 9;
   longint exp_first_in [64];
   longint exp_last_in [64];
   int exp_count = 0;
@@ -489,6 +492,7 @@ module fsed_tb;
       two = a != b;
     end
     exp_valid[tag] = 1'b1;
+    exp_set[tag] = set;
     exp_rec[tag] = r;
     exp_err[tag] = err;
     exp_two[tag] = two;
@@ -738,7 +742,7 @@ module fsed_tb;
   bit second_due [2];
   logic [5:0] second_tag [2];
   bit second_err [2];
-  int choice [2][9];
+  int choice [2][16];
   logic [5:0] rel_out = '0;
   longint lines_out = 0;
   longint lines_out_total = 0;
@@ -818,7 +822,7 @@ module fsed_tb;
     second_due[c] = 1'b1;
     second_tag[c] = tag;
     second_err[c] = ch_err(c);
-    for (int k = 0; k < 9; k++) choice[c][k] = 0;
+    for (int k = 0; k < 16; k++) choice[c][k] = 0;
     rel_out = tag + 6'd1;
     lines_out++;
     lines_out_total++;
@@ -1021,6 +1025,27 @@ module fsed_tb;
   logic [12:0] request_addr = '0;
   logic [31:0] request_wdata = '0;
   logic [31:0] reply_data = '0;
+  // The write order is set where a line leaves the input buffer, so a line taken at the port and not yet
+  // released when a table write starts may decode with either word, the same one for every read of the entry.
+  function automatic void widen_pending(bit set, int entry, logic [31:0] word);
+    int k;
+    bit used;
+    k = widen_next;
+    used = 1'b0;
+    for (int t = 0; t < 64; t++) begin
+      if (!exp_valid[t] || exp_err[t] || exp_set[t] != set) continue;
+      if ((second_due[0] && second_tag[0] == 6'(t)) || (second_due[1] && second_tag[1] == 6'(t))) continue;
+      for (int i = 0; i < 64; i++) begin
+        if (rec_state(exp_rec[t], i) != entry || exp_source[t][i] >= 0) continue;
+        if (word[7:0] == exp_data_a[t][8*i +: 8]) continue;
+        exp_data_b[t][8*i +: 8] = word[7:0];
+        exp_source[t][i] = k;
+        used = 1'b1;
+      end
+    end
+    if (used) widen_next = widen_next == 15 ? 9 : widen_next + 1;
+  endfunction
+
   int reply_result = 0;
 
   initial begin
@@ -1044,6 +1069,7 @@ module fsed_tb;
       set = request_addr[11];
       entry = int'(request_addr[10:2]);
       if (request_write && is_table(request_addr)) begin
+        widen_pending(set, entry, request_wdata);
         inflight_valid = 1'b1;
         inflight_set = set;
         inflight_entry = entry;
@@ -1845,7 +1871,7 @@ module fsed_tb;
     for (int i = 0; i < ecc_count; i++) begin
       int r;
       int u;
-      if (ecc_cases[i][73:70] != '0) continue;
+      if (ecc_cases[i][74:70] != '0) continue;
       r = int'(ecc_cases[i][15:0]);
       u = int'(ecc_cases[i][24:16]);
       read_check(REG_ECC_FLIP, 32'h0, "ECC_FLIP");
@@ -1943,6 +1969,33 @@ module fsed_tb;
           status_dc = '0;
         end
       end
+    end
+
+    // every codeword bit corrected on two entries with their data bits set, through both copies of every lane
+    begin
+      int ones [$];
+      for (int u = 0; u < ENTRIES; u++) begin
+        if (table_need[TABLE_M][u] && table_word(TABLE_M_ONES, u) != table_word(TABLE_M, u)) ones.push_back(u);
+      end
+      if (ones.size() != 2) fail("bench: table M_ONES should differ from table M in two entries");
+      for (int i = 0; i < ecc_count; i++) begin
+        if (!ecc_cases[i][74]) continue;
+        recs.delete();
+        sets.delete();
+        for (int k = i; k < i + 2; k++) begin
+          flip_on(ecc_cases[k], 1'b1, int'(ecc_cases[k][24:16]), -1, TABLE_M_ONES);
+          for (int j = 0; j < LANES; j++) begin
+            recs.push_back(int'(ecc_cases[k][15:0]));
+            sets.push_back(1'b1);
+          end
+        end
+        flip_off();
+        send_in_order(recs, sets, 4000);
+        i++;
+      end
+      check_status("ECC flips of every codeword bit on entries with data bits set");
+      clear_status();
+      foreach (ones[k]) table_write(1, ones[k], table_word(TABLE_M, ones[k]));
     end
     check_counts("ecc");
   endtask

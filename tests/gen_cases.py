@@ -25,7 +25,8 @@ TABLE_M_ALT = 4
 TABLE_N = 5
 TABLE_N_ALT = 6
 TABLE_M_BAD = 7
-TABLE_COUNT = 8
+TABLE_M_ONES = 8
+TABLE_COUNT = 9
 
 # a small table is a 64-state code placed in a window of the 512 states
 SMALL_LOG = 6
@@ -186,8 +187,8 @@ def stream_through(table, start, rng, window=None):
     """Stream that table decodes from the start states with every read in place, or None past 64 bytes.
 
     The fields are chosen in decode order, so a bit count above 9 is the only
-    fault that such a stream can have. With a window (first state, count), a
-    long field sends the decode back into it.
+    fault that such a stream can have. With a window (first state, count), every
+    field keeps the decode inside it.
     """
     states = list(start)
     fields = [(u, fm.TABLE_LOG) for u in states]
@@ -195,9 +196,9 @@ def stream_through(table, start, rng, window=None):
         k = i % fm.STATES
         e = table[states[k]]
         value = rng.getrandbits(e.nbits) if e.nbits else 0
-        if window is not None and e.nbits > fm.TABLE_LOG:
-            target = window[0] + rng.randrange(window[1])
-            value = (target - e.baseline) % fm.TABLE_SIZE + fm.TABLE_SIZE * rng.randrange(1 << (e.nbits - fm.TABLE_LOG))
+        if window is not None:
+            inside = [v for v in range(1 << e.nbits) if 0 <= (e.baseline + v) % fm.TABLE_SIZE - window[0] < window[1]]
+            value = rng.choice(inside)
         fields.append((value, e.nbits))
         states[k] = (e.baseline + value) % fm.TABLE_SIZE
     size = sum(n for _, n in fields)
@@ -313,15 +314,17 @@ def main():
                 break
         bad[u] = fm.Entry(bad[u].symbol, nbits, bad[u].baseline)
         bad_lines.append(r)
+    # bit counts 10, 12 and 15 find a stuck bit 1, 2 or 3; each goes to both copies and both banks
     first_bad = []
-    for nbits in range(10, 16):
+    for nbits in (10, 12, 15):
         for copy in range(2):
-            while True:
-                u = rng.randrange(fm.TABLE_SIZE)
-                if bad[u].nbits <= 9:
-                    break
-            bad[u] = fm.Entry(bad[u].symbol, nbits, bad[u].baseline)
-            first_bad.append((u, copy))
+            for bank in range(2):
+                while True:
+                    u = rng.randrange(fm.TABLE_SIZE // 2) * 2 + bank
+                    if bad[u].nbits <= 9:
+                        break
+                bad[u] = fm.Entry(bad[u].symbol, nbits, bad[u].baseline)
+                first_bad.append((u, copy))
     tables[TABLE_A_BAD] = bad
     for r in bad_lines:
         records.add(TABLE_A_BAD, row_stream(rows[r]), NBITS_ABOVE_9, path_id=TABLE_A)
@@ -339,14 +342,15 @@ def main():
     # the same on table M, whose decode stays inside its 64 states
     bad_m = list(table_m)
     first_bad = []
-    for nbits in range(10, 16):
+    for nbits in (10, 12, 15):
         for copy in range(2):
-            while True:
-                u = rng.randrange(SMALL_STATES)
-                if bad_m[u].nbits <= 9:
-                    break
-            bad_m[u] = fm.Entry(bad_m[u].symbol, nbits, bad_m[u].baseline)
-            first_bad.append((u, copy))
+            for bank in range(2):
+                while True:
+                    u = rng.randrange(SMALL_STATES // 2) * 2 + bank
+                    if bad_m[u].nbits <= 9:
+                        break
+                bad_m[u] = fm.Entry(bad_m[u].symbol, nbits, bad_m[u].baseline)
+                first_bad.append((u, copy))
     tables[TABLE_M_BAD] = bad_m
     for u, copy in first_bad:
         while True:
@@ -359,6 +363,20 @@ def main():
         assert result.nbits_above_9 and not (result.run_out or result.left_over or result.missing_marker)
         assert max(result.entries_read) < SMALL_STATES
         records.add(TABLE_M_BAD, stream, NBITS_IN_PLACE)
+
+    # two entries with every data bit that the rules allow set, in table M, each read first by both copies
+    ones = list(table_m)
+    ones_entries = rng.sample(range(SMALL_STATES), 2)
+    ones[ones_entries[0]] = fm.Entry(0xFF, 7, 0x1FF)
+    ones[ones_entries[1]] = fm.Entry(0xFF, 9, 0x1FF)
+    tables[TABLE_M_ONES] = ones
+    ones_lines = []
+    for u in ones_entries:
+        start = [u, u, rng.randrange(SMALL_STATES), rng.randrange(SMALL_STATES)]
+        stream = stream_through(ones, start, rng, (0, SMALL_STATES))
+        result = fm.decode_line(stream, ones)
+        assert not result.err and max(result.entries_read) < SMALL_STATES
+        ones_lines.append(records.add(TABLE_M_ONES, stream, NORMAL, expect=result.data))
 
     # stream faults of table A
     targets = fm.encode_map(table_a)
@@ -417,7 +435,7 @@ def main():
 
     # ECC_FLIP cases with the model's outcome, one a row: line (16 bits), entry (16), mask (32), err, corrected,
     # uncorrectable, valid, stream_err, run_out, then for a line of table D: sweep, flips the entry of byte 0
-    # (copy A), flips the entry of byte 1 (copy B), and group
+    # (copy A), flips the entry of byte 1 (copy B), and group, and last a sweep on a line of table M_ONES
     def ecc_case(r, table, entries, mask, flags=0):
         stored = fm.stored_codewords(table)
         for u in entries:
@@ -453,6 +471,11 @@ def main():
         ecc_rows.append(d_case(single_line, 1 << p, copy_a | copy_b, sweep))
         pair = 1 << checks[p % len(checks)] | 1 << checks[(p + 1 + p // len(checks)) % len(checks)]
         ecc_rows.append(d_case(pair_line, pair, copy_b if p % 2 else copy_a, sweep))
+
+    # every codeword bit of the entries with data bits set, through both copies
+    for p in range(fm.CODE_BITS):
+        for r, u in zip(ones_lines, ones_entries):
+            ecc_rows.append(ecc_case(r, ones, [u], 1 << p, 16))
 
     # one copy at a time, for the status bits of each lane
     for r, mask in ((single_line, 1 << 5), (pair_line, 1 << 2 | 1 << 16)):
