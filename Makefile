@@ -1,22 +1,26 @@
 # Dhule-FSED build and test entry points
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
-JOBS ?= 8
+BENCH_JOBS ?= 3
 
-.PHONY: ci test-model bench early model docs clean
+.PHONY: ci test-model bench bench-top bench-lane early model docs clean
 
 include flow/flow.mk
 include flow/fsed_top/top.mk
 
-# everything CI runs
+# everything CI runs; make -j3 ci runs the two benches beside the flow
 ci: test-model bench lane-checks early
 
 test-model:
 	python3 -m pytest -q model/tests
 
-bench:
-	signoff run signoff/fsed_top.toml --only lock,design,bench,mutants --out build/signoff/fsed_top.bench -j $(JOBS)
-	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants --out build/signoff/fsed_lane.bench -j $(JOBS)
+bench: bench-top bench-lane
+
+bench-top:
+	signoff run signoff/fsed_top.toml --only lock,design,bench,mutants --out build/signoff/fsed_top.bench -j $(BENCH_JOBS)
+
+bench-lane:
+	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants --out build/signoff/fsed_lane.bench -j $(BENCH_JOBS)
 
 early: lane-early top-early
 
