@@ -8,8 +8,18 @@ BENCH_JOBS ?= 3
 include flow/flow.mk
 include flow/fsed_top/top.mk
 
-# everything CI runs; make -j3 ci runs the two benches beside the flow
-ci: test-model bench lane-checks early
+# everything CI runs; the two benches run beside the flow, whose own make
+# steps must stay in order
+ci: test-model
+	mkdir -p build
+	$(MAKE) bench-top > build/ci_bench_top.log 2>&1 & top=$$!; \
+	$(MAKE) bench-lane > build/ci_bench_lane.log 2>&1 & lane=$$!; \
+	status=0; \
+	$(MAKE) lane-checks early || status=1; \
+	wait $$top || status=1; \
+	wait $$lane || status=1; \
+	cat build/ci_bench_top.log build/ci_bench_lane.log; \
+	exit $$status
 
 test-model:
 	python3 -m pytest -q model/tests

@@ -61,7 +61,7 @@ from which the withdrawn `fakeram_256x64` is removed (`make kit`).
 
 The test command, which `.ci/run` runs after installing what it uses:
 
-    make -j3 ci
+    make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the lane's flow through placement with its placement checks and
