@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 They worked concrete cases through it (ordinary traffic, resets, errors and
 mode changes, budgets, area and pin counts) and reported only faults that
-they could show. Later changes to the architecture got the same review, and
-their findings are the last five rows. Each serious finding is covered by
+they could show. The last five rows come from a second reading of the plan
+and the requirements, in which nothing was run. Each serious finding is covered by
 the test or run named in its row.
 
 .. list-table::
@@ -39,7 +39,7 @@ the test or run named in its row.
      - Registered ``out0_active`` and ``out1_active``, low in reset. Credits
        are returned only while the channel is active, and all are taken back
        when it falls.
-     - ``+test=credits`` and ``+test=core_reset``
+     - ``+test=credits``
    * - Posted table writes were answered OKAY and then dropped from the queue
        by a core reset. In the first cycles of a core reset a posted write was
        also accepted with its logic in reset. The tables survive the reset, so
@@ -48,7 +48,7 @@ the test or run named in its row.
      - serious
      - A transfer completes only after the core has carried it out. A
        transfer caught by a core reset ends with ``apb_pslverr``.
-     - ``+test=core_reset``, with each OKAY write checked in all lanes
+     - ``+test=reset_load``, with each OKAY write checked in all lanes
    * - After a 20 ns core reset the two pointers of each asynchronous FIFO left
        reset 9 ns apart, and the core replayed up to eight stale requests. A
        stale read shifted all later read response by one.
@@ -56,7 +56,7 @@ the test or run named in its row.
      - One transfer in flight, crossing by a four-phase handshake. The core
        acts only on a request that it has seen low since its reset. Each reset
        is held for at least four ``apb_clk`` periods.
-     - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=resets``
+     - ``+test=reset_sweep``
    * - A line taken at the input but not yet in its lane was not counted, so a
        table write issued in the next two cycles hit the macro that the line
        was reading. A write waiting between the two beats of a line held the
@@ -94,8 +94,8 @@ the test or run named in its row.
        dropped as a tag error and its line was lost.
      - serious
      - A registered 6-bit ``in_release`` output on the south edge shows the
-       release pointer. The sender keeps its tags within the window of any
-       value that it has seen since ``in_active`` rose.
+       release pointer. The sender keeps its tags within the window of the
+       latest value that it has seen since ``in_active`` rose.
      - ``+test=tags``, ``+test=workload`` and the Murphi ordering model
    * - After a core reset alone the sender carried on with the stream that it
        had started. The block had forgotten that stream, so a second beat was
@@ -105,7 +105,7 @@ the test or run named in its row.
      - An ``in_active`` output, low during core reset. When it falls the
        unreleased lines are lost, and the sender restarts with a first beat and
        tag 0 once it rises.
-     - ``+test=core_reset`` and ``+test=resets``
+     - ``+test=reset_traffic`` and ``+test=reset_sweep``
    * - A line dropped for a tag error had already been counted in its set. The
        set's count never returned to zero, and the next table write to that set
        waited for ever and held the APB.
@@ -120,7 +120,7 @@ the test or run named in its row.
      - serious
      - A table write that the core has not issued is cancelled when the
        synchronized APB request falls.
-     - ``+test=apb_reset``
+     - ``+test=reset_load``
    * - Holding a line by its set before it was taken made ``in_ready`` depend
        on ``in_set`` in the same cycle. With 400 ps of input and 400 ps of
        output delay on the south edge and 30 ps of uncertainty, 170 ps were

@@ -45,49 +45,39 @@ Each run ends with ``BENCH PASS`` when no check failed, and a watchdog fails a
 run that hangs. All runs together take less than 40 s of simulation, because
 gate simulation and mutants repeat them.
 
-======================  ==============================================  ==================================================
-Run                     Stimulus                                        Checked
-======================  ==============================================  ==================================================
-``+test=workload``      Sustained traffic on both sets at the full      The bytes and order of each line. Prints
-                        input rate, tags out of order across the whole  ``FIGURE cycles_per_line`` over the run. Gives the
-                        window, credits returned at once.               activity for power.
-``+test=latency``       One line at a time into an idle block, with     Prints ``FIGURE latency_cycles``, the largest
-                        credits in hand, one- and two-beat lines on     latency seen, checked against the chapter
-                        both channels.                                  Interface.
-``+test=tables``        Table writes to a set in each cycle around a    Each line decodes with the old or the new entry as
-                        line's first beat, between the two beats of a   the ordering rules allow. Each OKAY write is in
-                        line, and while the other set decodes.          all lanes. Writes are carried out in order.
-``+test=ecc``           ``ECC_FLIP`` with one- and two-bit masks while  Corrected lines decode right and set ``ECC_CORR``
-                        chosen entries are written, check bits and      on each read. Uncorrectable lines come out with
-                        ``c[0]`` included.                              ``err`` and set ``ECC_UNCORR``. ``irq`` follows
-                                                                        ``IRQ_ENABLE``.
-``+test=malformed``     Each stream fault of the chapter Line and       Both beats carry ``err``, ``STREAM_ERR`` is set,
-                        table format and each header fault of the line  and the lines around them are unaffected.
-                        checks.
-``+test=tags``          The window filled out of order, a duplicate     Dropped lines give no output and set ``TAG_ERR``.
-                        tag, a tag outside the window, and a table      The table write after a dropped line completes.
-                        write to the set of a dropped line.             The release order is kept.
-``+test=credits``       Credits returned in the first cycle of          No beat without a credit. Lines are released as
-                        ``outN_active``, slowly on one channel, and up  soon as two credits are held. Both channels carry
-                        to ``CREDIT_MAX`` outstanding.                  beats in one cycle.
-``+test=core_reset``    Core reset alone at the minimum length, in      Outputs low in reset, the sender's restart rule,
-                        mid-traffic, during a table load with credits   each OKAY write in all lanes, ``apb_pslverr`` for
-                        outstanding, and in each cycle of an APB        transfers caught by the reset, credits taken back,
-                        transfer. A beat and an APB access in the       and the first access after the reset.
-                        first cycle after.
-``+test=apb_reset``     APB reset alone at the minimum length in each   A waiting write is cancelled, no transfer is
-                        cycle of a transfer, with a read outstanding    repeated or invented, the first transfer after is
-                        and with a table write waiting on a set in      carried out once with its address and data, and
-                        use.                                            lines continue.
-``+test=resets``        Both resets together and overlapping in either  As for the two runs above, and the block returns
-                        order, at the minimum length, from a random     to idle.
-                        point in traffic and in each cycle of a
-                        transfer.
-``+test=regs``          All registers and address regions.              Reset values, access types, RW1C with an event in
-                                                                        the same cycle, unused bits, ``apb_pslverr`` on
-                                                                        unmapped addresses and table reads, ``CONFIG``,
-                                                                        ``LINES`` and ``RELEASE``.
-======================  ==============================================  ==================================================
+=============================  ====================================================================================
+Run                            Stimulus and checks
+=============================  ====================================================================================
+``+test=workload +seed=1``     2,000 lines on both sets with random lengths, tags up to the window edge out of
+                               order, credits returned at once. Prints ``FIGURE cycles_per_line`` and the window
+                               of the measurement, which is the activity for power. Malformed streams, bit counts
+                               of 10 to 15 and ECC cases follow the measured window.
+``+test=latency +seed=2``      One line at a time, one and two beats, both sets. Prints ``FIGURE latency_cycles``,
+                               the largest latency seen.
+``+test=tables +seed=3``       Rewrites of the idle set during traffic, writes to the set in use, a write swept
+                               over every cycle around a line's acceptance, a new table in set 1. Each line
+                               decodes with a word that the ordering rules of the chapter Interface allow.
+``+test=tags +seed=4``         The window filled out of order, tags ahead of, far ahead of and behind the window,
+                               duplicates, each followed by a table write to the same set, the window edge and
+                               the tag wrap.
+``+test=credits +seed=5``      Each channel stalled alone, random stalls, a core reset with 32 credits
+                               outstanding, then credits returned from the first active cycle.
+``+test=ecc +seed=6``          Every codeword bit corrected in both copies of every lane, check-bit pairs
+                               uncorrectable per copy, ``ECC_CORR`` and ``ECC_UNCORR`` per lane.
+``+test=registers +seed=7``    Every register and region, write 1 to clear, ``IRQ_ENABLE`` and ``irq``, unmapped
+                               addresses and table-window reads, registers across each reset.
+``+test=reset_traffic``        From a random start: core reset alone, APB reset alone, both, overlapping in either
+                               order, random lengths, in traffic with register reads in the background.
+``+test=reset_sweep``          Each reset, and both, at the minimum length, its start swept in 1 ns steps over an
+                               APB transfer with a read outstanding, and an access in the first cycle after.
+``+test=reset_load``           Two core resets inside a table load, then lines that check every OKAY write in
+                               every lane; an APB reset and a core reset on a table write waiting behind a half
+                               sent line.
+=============================  ====================================================================================
+
+Every run checks each output beat (data, tag, ``err``, ``last``, channel and tag
+order), that no beat goes without a credit, and that outputs are low in core
+reset. ``+test=reset_traffic`` also takes ``+verilator+rand+reset+2``.
 
 The two figures become ``bench_cycles_per_line`` and ``bench_latency_cycles``,
 whose bounds are the goals of the top's limits file.
