@@ -7,7 +7,7 @@ module fsed_tb;
   // vector files written by tests/gen_cases.py
   localparam int RECORD_BITS = 1632;
   localparam int MAX_RECORDS = 400;
-  localparam int TABLE_COUNT = 9;
+  localparam int TABLE_COUNT = 11;
   localparam int ENTRIES = 512;
   localparam int ECC_CASES = 160;
 
@@ -20,6 +20,8 @@ module fsed_tb;
   localparam int TABLE_N_ALT = 6;
   localparam int TABLE_M_BAD = 7;
   localparam int TABLE_M_ONES = 8;
+  localparam int TABLE_A_LAST = 9;
+  localparam int TABLE_EIGHT = 10;
 
   localparam int KIND_NORMAL = 0;
   localparam int KIND_MISSING_MARKER = 1;
@@ -31,7 +33,9 @@ module fsed_tb;
   localparam int KIND_LONG_ONE_BEAT = 7;
   localparam int KIND_SHORT_TWO_BEATS = 8;
   localparam int KIND_NBITS_IN_PLACE = 9;
-  localparam int KINDS = 10;
+  localparam int KIND_NBITS_LAST = 10;
+  localparam int KIND_RUN_OUT_WRAP = 11;
+  localparam int KINDS = 12;
 
   // register map
   localparam logic [12:0] REG_ID = 13'h000;
@@ -232,8 +236,12 @@ module fsed_tb;
   endfunction
 
   // lines read by the model are decoded along this family's states
+  function automatic bit rec_nbits(int r);
+    return rec_kind(r) == KIND_NBITS || rec_kind(r) == KIND_NBITS_IN_PLACE || rec_kind(r) == KIND_NBITS_LAST;
+  endfunction
+
   function automatic int rec_family(int r);
-    if (rec_kind(r) != KIND_NBITS && rec_kind(r) != KIND_NBITS_IN_PLACE) return rec_table(r);
+    if (!rec_nbits(r)) return rec_table(r);
     return rec_table(r) == TABLE_M_BAD ? TABLE_M : TABLE_A;
   endfunction
 
@@ -438,7 +446,7 @@ module fsed_tb;
     logic [511:0] b;
     family = rec_family(r);
     // a bit count above 9 is found on the way, in the entries that the set holds
-    err = rec_kind(r) == KIND_NBITS || rec_kind(r) == KIND_NBITS_IN_PLACE ? 1'b0 : rec_err(r);
+    err = rec_nbits(r) ? 1'b0 : rec_err(r);
     two = 1'b0;
     a = '0;
     b = '0;
@@ -1866,6 +1874,59 @@ module fsed_tb;
     check_status("bit counts above 9 in set 1");
     clear_status();
     foreach (bad[i]) table_write(1, bad[i], table_word(TABLE_M, bad[i]));
+
+    // a bit count above 9 on the last entry of a state, whose field is either left out or read in full; the
+    // lines that leave it out end the stream exactly if the entry reads no bits, so only the count marks them
+    bad.delete();
+    for (int u = 0; u < ENTRIES; u++) begin
+      if (table_word(TABLE_A_LAST, u) != table_word(TABLE_A, u)) begin
+        bad.push_back(u);
+        table_write(0, u, table_word(TABLE_A_LAST, u));
+      end
+    end
+    if (bad.size() < 16 || kind_n[KIND_NBITS_LAST] < 16) fail("bench: lines with a bad last entry missing");
+    recs.delete();
+    sets.delete();
+    for (int i = 0; i < kind_n[KIND_NBITS_LAST] * LANES; i++) begin
+      recs.push_back(kind_recs[KIND_NBITS_LAST][i / LANES]);
+      sets.push_back(1'b0);
+    end
+    send_in_order(recs, sets, 4000);
+    check_status("bit counts above 9 on the last entry of a state");
+    clear_status();
+
+    // the same with one count bit of each bad entry flipped in the macros (codeword bits 13, 14, 15 and 17), so
+    // that the count comes out of the correction; the ECC events of a malformed line are not defined
+    for (int j = 0; j < 4; j++) begin
+      int position;
+      position = j == 3 ? 17 : 13 + j;
+      write_ok(REG_ECC_FLIP, 32'h1 << position);
+      flip_pending = FLIP_CORR;
+      foreach (bad[i]) table_write(0, bad[i], table_word(TABLE_A_LAST, bad[i]));
+      flip_off();
+      send_in_order(recs, sets, 4000);
+      status_dc[ECC_CORR] = 1'b1;
+      status_dc[ECC_UNCORR] = 1'b1;
+      check_status($sformatf("bit counts above 9 after correcting codeword bit %0d", position));
+      clear_status();
+    end
+    foreach (bad[i]) table_write(0, bad[i], table_word(TABLE_A, bad[i]));
+
+    // reads that run out by exactly 512 bits, in set 1 above table M; entries read after the fault are not
+    // defined, and set 1 below 256 is only partly written, so the ECC bits are left open
+    if (kind_n[KIND_RUN_OUT_WRAP] < 4) fail("bench: lines that run out by 512 bits missing");
+    load_table(1, TABLE_EIGHT, {{(ENTRIES / 2){1'b1}}, {(ENTRIES / 2){1'b0}}});
+    recs.delete();
+    sets.delete();
+    for (int i = 0; i < kind_n[KIND_RUN_OUT_WRAP] * LANES; i++) begin
+      recs.push_back(kind_recs[KIND_RUN_OUT_WRAP][i / LANES]);
+      sets.push_back(1'b1);
+    end
+    send_in_order(recs, sets, 4000);
+    status_dc[ECC_CORR] = 1'b1;
+    status_dc[ECC_UNCORR] = 1'b1;
+    check_status("reads run out by 512 bits");
+    clear_status();
 
     // ECC_FLIP on one entry, then the line that reads it, twice
     for (int i = 0; i < ecc_count; i++) begin

@@ -26,7 +26,9 @@ TABLE_N = 5
 TABLE_N_ALT = 6
 TABLE_M_BAD = 7
 TABLE_M_ONES = 8
-TABLE_COUNT = 9
+TABLE_A_LAST = 9
+TABLE_EIGHT = 10
+TABLE_COUNT = 11
 
 # a small table is a 64-state code placed in a window of the 512 states
 SMALL_LOG = 6
@@ -43,6 +45,8 @@ LEN_ABOVE_64 = 6
 LONG_ONE_BEAT = 7
 SHORT_TWO_BEATS = 8
 NBITS_IN_PLACE = 9
+NBITS_LAST = 10
+RUN_OUT_WRAP = 11
 
 # A line record holds, from bit 0: the compressed bytes (512 bits, noise at and
 # above len), the model's decoded bytes (512), the entry read for each byte
@@ -223,14 +227,48 @@ def with_marker(payload, size):
     return value.to_bytes(size // 8 + 1, "little")
 
 
+def stream_fields(stream, table):
+    """Fields (value, bit count) of a clean stream in decode order, and the entry read for each byte."""
+    payload, pos = stream_bits(stream)
+    fields = []
+    states = []
+
+    def read(k):
+        nonlocal pos
+        assert k <= pos
+        pos -= k
+        value = payload >> pos & ((1 << k) - 1)
+        fields.append((value, k))
+        return value
+
+    current = [read(fm.TABLE_LOG) for _ in range(fm.STATES)]
+    for i in range(fm.LINE_BYTES):
+        k = i % fm.STATES
+        e = table[current[k]]
+        states.append(current[k])
+        current[k] = (e.baseline + read(e.nbits)) % fm.TABLE_SIZE
+    assert pos == 0
+    return fields, states
+
+
+def stream_of_fields(fields):
+    size = sum(n for _, n in fields)
+    payload = 0
+    position = size
+    for value, n in fields:
+        position -= n
+        payload |= value << position
+    return with_marker(payload, size)
+
+
 class Records:
     def __init__(self, rng, tables):
         self.rng = rng
         self.tables = tables
         self.rows = []
 
-    def add(self, table_id, stream, kind, length=None, beats=None, expect=None, path_id=None):
-        """One line; path_id names the table whose decode path gives the recorded states."""
+    def add(self, table_id, stream, kind, length=None, beats=None, expect=None, path_id=None, states=None):
+        """One line; path_id names the table whose decode path gives the recorded states, or states gives them."""
         table = self.tables[table_id]
         if length is None:
             length = len(stream)
@@ -244,7 +282,8 @@ class Records:
             assert not err and result.data == expect, "model disagrees with its own encoder"
         else:
             assert err, "malformed line of kind %d decodes clean" % kind
-        states = result.entries_read
+        if states is None:
+            states = result.entries_read
         if path_id is not None:
             path = fm.decode_line(stream, self.tables[path_id], length)
             assert not path.err
@@ -415,6 +454,63 @@ def main():
             (SHORT_TWO_BEATS, short, None, 2), (SHORT_TWO_BEATS, short, 32, 2)):
         stream = row_stream(rows[rng.choice(source)])
         records.add(TABLE_A, stream, kind, length=len(stream) if length is None else length, beats=beats)
+
+    # Bit counts above 9 on the last entry that a state reads, with every other field of a clean stream of table A
+    # in place. The bad entry's own field is either left out or as long as its count, so that one of the two
+    # lines ends the stream exactly for either reading and only the bit count marks it. The later reads belong to
+    # other states, so their path does not depend on the bad field.
+    # these records draw from a generator of their own, to leave the earlier vectors as they were
+    extra = random.Random(20270107)
+    records.rng = extra
+    last = list(table_a)
+    tables[TABLE_A_LAST] = last
+    last_lines = []
+    widths = iter((10, 13, 15, 11, 12, 14) * 3)
+    for k in range(fm.STATES):
+        for full in (False, True):
+            for _ in range(2):
+                nbits = next(widths)
+                while True:
+                    start = [extra.randrange(fm.TABLE_SIZE) for _ in range(fm.STATES)]
+                    clean = stream_through(table_a, start, extra)
+                    if clean is None:
+                        continue
+                    fields, states = stream_fields(clean, table_a)
+                    u = states[60 + k]
+                    if states.count(u) != 1 or last[u].nbits > 9:
+                        continue
+                    if any(last[v].nbits > 9 for v in states):
+                        continue
+                    if any(u in other for other in last_lines):
+                        continue
+                    width = nbits if full else 0
+                    fields[fm.STATES + 60 + k] = (extra.getrandbits(width) if width else 0, width)
+                    stream = stream_of_fields(fields)
+                    if len(stream) <= fm.LINE_BYTES:
+                        break
+                last[u] = fm.Entry(last[u].symbol, nbits, last[u].baseline)
+                last_lines.append(states)
+                result = fm.decode_line(stream, last)
+                assert result.nbits_above_9 and result.err
+                assert result.run_out if not full else not (result.run_out or result.left_over)
+                records.add(TABLE_A_LAST, stream, NBITS_LAST, states=states)
+
+    # Every entry reads 8 bits, so a line of 36 bits runs out at its first symbol and then reads exactly 512 bits
+    # past the start, whatever those bits are. A decoder that keeps its position modulo 512 ends at 0, so only the
+    # run-out rule marks the line. Such a line reaches only the entries at and above 256.
+    eight = [fm.Entry(extra.getrandbits(8), 8, 256) for _ in range(fm.TABLE_SIZE)]
+    tables[TABLE_EIGHT] = eight
+    for _ in range(4):
+        writer = fm.BitWriter()
+        for k in range(fm.STATES - 1, -1, -1):
+            writer.write(extra.randrange(256, fm.TABLE_SIZE), fm.TABLE_LOG)
+        stream = writer.finish()
+        _, size = stream_bits(stream)
+        assert fm.STATES * fm.TABLE_LOG + 8 * fm.LINE_BYTES - size == fm.TABLE_SIZE
+        result = fm.decode_line(stream, eight)
+        assert result.run_out and not (result.left_over or result.missing_marker or result.nbits_above_9)
+        records.add(TABLE_EIGHT, stream, RUN_OUT_WRAP)
+    records.rng = rng
 
     os.makedirs(OUT, exist_ok=True)
 
