@@ -8,7 +8,7 @@ export PYTHON_EXE
 STAMP := flow/common/stamp.sh
 FLOW_THREADS ?= 8
 
-.PHONY: kit lane-synth lane-outline lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early lane-checks lane-report FORCE
+.PHONY: kit lane-synth lane-outline lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-views lane-early lane-checks lane-report FORCE
 FORCE:
 
 # restricted kit
@@ -146,20 +146,50 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.in $(if $(wildcard $(LANE_RESULT
 	$(call lane_built_sdc,$(LANE_RESULTS)/5_1_grt.sdc)
 	$(PYTHON_EXE) scripts/check_global_route.py $(LANE_DIR)/logs/5_1_grt.log $(LANE_DIR)/logs/5_1_grt.json -20
 	$(LANE_ORFS_BUILT) do-5_2_route
+	@echo "lane-route: $$(grep -c '^violation type' $(LANE_DIR)/reports/5_route_drc.rpt) violations left by detailed routing"
+	cp $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_2_drt.odb
 	touch $@
 
 lane-route: $(LANE_STAMPS)/route.done
 
+# ECO on the routed lane: slew, setup and hold repaired against extracted
+# parasitics, then the touched nets routed again. Its result is the routed
+# database that the final stage fills.
+LANE_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(LANE_DONT_USE)"
+
+$(LANE_STAMPS)/eco.in: FORCE $(LANE_STAMPS)/route.done
+	@$(STAMP) $@ $(LANE_RESULTS)/5_2_drt.odb constraints/fsed_lane.sdc build/kit/asap7.in \
+	  flow/fsed_lane/extract.tcl flow/fsed_lane/eco.tcl flow/fsed_lane/eco_report.tcl
+
+$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.in
+	$(LANE_ECO_ENV) EXTRACT_DB=$(LANE_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_2_drt.spef \
+	  $(LANE_OPENROAD) flow/fsed_lane/extract.tcl > $(LANE_DIR)/logs/5_4_eco_extract.log 2>&1
+	$(LANE_ECO_ENV) ECO_INPUT=$(LANE_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(LANE_RESULTS)/5_2_route.odb \
+	ECO_SPEF=$(LANE_RESULTS)/5_2_drt.spef ECO_SDC=constraints/fsed_lane.sdc \
+	ECO_DRC=$(LANE_DIR)/reports/5_4_eco_drc.rpt ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  $(LANE_OPENROAD) flow/fsed_lane/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/5_4_eco.log; exit 1; }
+	$(LANE_ECO_ENV) EXTRACT_DB=$(LANE_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_4_eco.spef \
+	  $(LANE_OPENROAD) flow/fsed_lane/extract.tcl > $(LANE_DIR)/logs/5_4_eco_extract_after.log 2>&1
+	$(LANE_ECO_ENV) REPORT_DB=$(LANE_RESULTS)/5_2_route.odb REPORT_SPEF=$(LANE_RESULTS)/5_4_eco.spef \
+	REPORT_SDC=constraints/fsed_lane.sdc \
+	  $(LANE_OPENROAD) flow/fsed_lane/eco_report.tcl > $(LANE_DIR)/logs/5_4_eco_report.log 2>&1
+	@grep -E "^worst slack|^tns" $(LANE_DIR)/logs/5_4_eco_report.log
+	@echo "lane-eco: $$(grep -c '^violation type' $(LANE_DIR)/reports/5_4_eco_drc.rpt) violations left by detailed routing"
+	touch $@
+
+lane-eco: $(LANE_STAMPS)/eco.done
+
 # fill, final report with extraction, and the GDS merged with the kit's
 # cells; the table macro has no layout in the kit and stays a black box
-$(LANE_STAMPS)/final.in: FORCE $(LANE_STAMPS)/route.done
+$(LANE_STAMPS)/final.in: FORCE $(LANE_STAMPS)/eco.done
 	@$(STAMP) $@ $(LANE_RESULTS)/5_2_route.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_ROUTE_FILES) \
 	  -- $(LANE_ORFS_BUILT)
 
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.in $(if $(wildcard $(LANE_RESULTS)/6_final.gds),,FORCE)
 	$(LANE_ORFS_BUILT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call lane_built_sdc,$(LANE_RESULTS)/5_route.sdc)
-	$(LANE_ORFS_BUILT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen $(LANE_ORFS_BUILT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
 lane-final: $(LANE_STAMPS)/final.done

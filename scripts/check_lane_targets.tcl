@@ -116,16 +116,18 @@ dict for {key inst} $macros {
 proc box {key} {
   return [[dict get $::macros $key] getBBox]
 }
+set track [expr {round(0.048 * $dbu)}]
 if {[dict size $macros] == 8} {
   foreach copy {a b} {
     foreach set {0 1} {
       set even [box $copy${set}e]
       set odd [box $copy${set}o]
-      if {[$core yMax] - [$even yMax] >= 48} {
+      if {[$core yMax] - [$even yMax] >= $track} {
         fail "$copy${set}e is not flush with the north edge"
       }
-      if {[$odd yMax] > [$even yMin] || [$even yMin] - [$odd yMax] >= 48 || [$odd xMin] != [$even xMin]} {
-        fail "$copy${set}o does not stand right under $copy${set}e"
+      # one M4 track between the two, for the spacing of the even macro's lowest pin
+      if {[$even yMin] - [$odd yMax] != $track || [$odd xMin] != [$even xMin]} {
+        fail "$copy${set}o does not stand one track under $copy${set}e"
       }
     }
   }

@@ -20,8 +20,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # timing repair, after the tree and at global route
 # The hold margin covers the parasitics of detailed routing and the few ps
 # by which flat timing of the two levels reads hold inside the lane worse.
+# The setup and slew margins cover what global routing's estimate missed on
+# the first routed lane (21 ps of setup, and 79 pins over the 320 ps slew
+# limit on a net of 115 loads).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -42,8 +42,11 @@ foreach inst [$block getInsts] {
   }
 
   # rows of two from the north edge; pins stay on M4 tracks
+  # The even macro's lowest pin (rd_out[0]) lies 0.048 um above its edge,
+  # where its wire breaks the 0.072 um spacing to the wide M4 obstruction of
+  # an abutting macro. The odd macro therefore stands one track lower.
   set rank [expr {$bank eq "e" ? 1 : 2}]
-  set y [snap [expr {[$core yMax] - $rank * $height}] $track 0 down]
+  set y [snap [expr {[$core yMax] - $rank * $height - ($rank - 1) * $track}] $track 0 down]
 
   $inst setOrient $orient
   $inst setLocation $x $y

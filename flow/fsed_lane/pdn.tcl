@@ -16,8 +16,12 @@ add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 # table macros
-# Their supply pins are M4 bars across the whole width, reached by the M5
-# straps that pass over them.
+# Their supply pins are M4 bars across the whole width. One strap of the
+# standard cell grid crossed each macro, and its vias left 3 mV of static
+# drop at the macro, over the lane's 0.4% share. The macros get M5 pairs of
+# their own at half the pitch, three to a macro, joined to the M6 straps.
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -140,10 +139,10 @@ foreach row [$block getRows] {
 utl::info FLW 902 "rows: $rows_before before, [llength [$block getRows]] in the spine and the clock channel"
 
 # pins
-# The stream and output buses run on M7 over the inner lanes and drop into
-# the spine between the pin rows of lanes 5 and 6 (south) and of lanes 1 and
-# 2 (north), where no lane pin needs the spine's edge. West pins stand on M4
-# within the spine's height.
+# The stream and output buses run on M7 over the inner lanes, three tracks
+# apart, centred on the gap between the pin rows of lanes 5 and 6 (south)
+# and of lanes 1 and 2 (north). West pins stand on M4 within the spine's
+# height.
 proc layer_track {layer direction} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -238,11 +237,19 @@ lassign [place_edge_pins $stream south M7 [expr {($south_x0 + $south_x1) / 2}] 3
 utl::info FLW 903 [format "stream pins %.1f to %.1f um, lane pins end at %.1f and start at %.1f um" \
   $first $last $south_x0 $south_x1]
 
-# output channels on the north edge, channel 0 to the west of channel 1
+# output channels on the north edge
+# Bit k of both channels comes from the same bit of every lane's read data,
+# so the two data buses are interleaved bit by bit in the lanes' bit order,
+# between channel 0's controls to the west and channel 1's to the east.
+set outputs [ports_of {out0_valid out0_last out0_err out0_tag[*] out0_credit out0_active}]
+foreach port [ports_of {out0_data[*]}] {
+  regexp {\[(\d+)\]} $port -> bit
+  lappend outputs $port "out1_data\[$bit\]"
+}
+lappend outputs {*}[ports_of {out1_valid out1_last out1_err out1_tag[*] out1_credit out1_active}]
 lassign [pin_span [dict get $lanes 1]] - north_x0
 lassign [pin_span [dict get $lanes 2]] north_x1
-lassign [place_edge_pins [ports_of {out0_* out1_*}] north M7 [expr {($north_x0 + $north_x1) / 2}] 2] \
-  first last
+lassign [place_edge_pins $outputs north M7 [expr {($north_x0 + $north_x1) / 2}] 3] first last
 utl::info FLW 904 [format "output pins %.1f to %.1f um, lane pins end at %.1f and start at %.1f um" \
   $first $last $north_x0 $north_x1]
 

@@ -71,12 +71,9 @@ if {$stage eq "1_synth"} {
 }
 
 # placed or routed timing at SS
-if {$stage eq "5_1_grt"} {
-  read_guides $results/route.guide
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# The global routes are not kept in the database, so a routed stage is timed
+# with placement parasitics here; the router's own figures are in its log.
+estimate_parasitics -placement
 if {[string match 4_* $stage] || [string match 5_* $stage]} {
   set_propagated_clock [all_clocks]
 }

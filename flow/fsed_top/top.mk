@@ -2,13 +2,15 @@
 # and lane file list they reuse. Each stage reruns when the content hash of
 # its inputs changes.
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-early
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-early top-images
 
 TOP_DIR := build/fsed_top
 TOP_RESULTS := $(TOP_DIR)/results
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_THREADS ?= 6
+# 0 skips the timing repair after global routing, for runs that judge congestion only
+TOP_GRT_REPAIR ?= 1
 LANE_STUB := $(TOP_DIR)/lane/fsed_lane_ports.sv
 TOP_VERILOG ?= $(filter-out rtl/common/sram_256x32.sv,$(sort $(wildcard rtl/common/*.sv))) \
                $(sort $(wildcard rtl/top/*.sv)) $(LANE_STUB)
@@ -80,12 +82,16 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOW_FILES = flow/flow.mk flow/fsed_top/top.mk flow/fsed_top/config.mk build/kit/asap7.in
 
-# figures of a stage: cells, threshold voltages, slack and, after global
-# routing, overflow and the congestion map
-TOP_REPORT = FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
-  FSED_LANE_LEF=$(TOP_LANE_LEF) FSED_LANE_LIBS="$(TOP_LANE_LIBS)" \
-  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
-  flow/fsed_top/report.tcl
+# figures of a stage: cells, threshold voltages and setup at SS; the congestion
+# map comes from the global route hook
+define top_report
+	REPORT_STAGE=$(1) FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
+	  FSED_LANE_LEF=$(TOP_LANE_LEF) FSED_LANE_LIBS="$(TOP_LANE_LIBS)" \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) flow/fsed_top/report.tcl \
+	  > $(TOP_REPORTS)/$(1)_figures.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/$(1)_figures.log; exit 1; }
+	grep -E '^(figure|note|worst slack|tns)' $(TOP_REPORTS)/$(1)_figures.log
+endef
 
 $(TOP_STAMPS)/synth.in: FORCE build/kit/asap7.done $(LANE_STUB) $(TOP_LANE_LEF)
 	@$(STAMP) $@ $(TOP_VERILOG) constraints/fsed_top.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
@@ -94,7 +100,7 @@ $(TOP_STAMPS)/synth.in: FORCE build/kit/asap7.done $(LANE_STUB) $(TOP_LANE_LEF)
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.in $(if $(wildcard $(TOP_RESULTS)/1_synth.odb),,FORCE)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
-	REPORT_STAGE=1_synth $(TOP_REPORT) | tee $(TOP_REPORTS)/1_synth_figures.log
+	$(call top_report,1_synth)
 	touch $@
 
 top-synth: $(TOP_STAMPS)/synth.done
@@ -115,7 +121,7 @@ $(TOP_STAMPS)/place.in: FORCE $(TOP_STAMPS)/floorplan.done
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.in $(if $(wildcard $(TOP_RESULTS)/3_place.odb),,FORCE)
 	$(TOP_ORFS) do-place
-	REPORT_STAGE=3_place $(TOP_REPORT) | tee $(TOP_REPORTS)/3_place_figures.log
+	$(call top_report,3_place)
 	touch $@
 
 top-place: $(TOP_STAMPS)/place.done
@@ -132,11 +138,11 @@ top-cts: $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/grt.in: FORCE $(TOP_STAMPS)/cts.done
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_DONT_USE)
+	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_DONT_USE) $(TOP_GRT_REPAIR)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.in $(if $(wildcard $(TOP_RESULTS)/5_1_grt.odb),,FORCE)
-	$(TOP_ORFS) do-5_1_grt
-	REPORT_STAGE=5_1_grt $(TOP_REPORT) | tee $(TOP_REPORTS)/5_1_grt_figures.log
+	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(TOP_GRT_REPAIR)),1,0) do-5_1_grt
+	$(call top_report,5_1_grt)
 	touch $@
 
 top-grt: $(TOP_STAMPS)/grt.done
@@ -144,3 +150,13 @@ top-grt: $(TOP_STAMPS)/grt.done
 # constraints of both modes on the synthesized netlist
 top-early: $(TOP_STAMPS)/synth.done
 	signoff run signoff/fsed_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(TOP_DIR)/early -j $(TOP_THREADS)
+
+# placement density map; IMAGE_ROUTE_ITERATIONS=N also routes again for a congestion map
+# The GUI exits with 0 even on an error, so the picture itself is the check.
+top-images: $(TOP_STAMPS)/place.done
+	mkdir -p $(TOP_DIR)/images
+	rm -f $(TOP_DIR)/images/3_place_placement.png
+	FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) FSED_LANE_LEF=$(TOP_LANE_LEF) \
+	IMAGE_DATABASE=$(TOP_RESULTS)/3_place.odb IMAGE_PREFIX=$(FSED_ROOT)/$(TOP_DIR)/images/3_place \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads $(TOP_THREADS) flow/fsed_top/images.tcl
+	test -s $(TOP_DIR)/images/3_place_placement.png
