@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BENCH_JOBS ?= 3
 
-.PHONY: ci test-model bench bench-top bench-lane early model docs clean
+.PHONY: ci test-model bench bench-top bench-lane early withdrawn model docs clean
 
 include flow/flow.mk
 include flow/fsed_top/top.mk
@@ -15,7 +15,7 @@ ci: test-model
 	$(MAKE) bench-top > build/ci_bench_top.log 2>&1 & top=$$!; \
 	$(MAKE) bench-lane > build/ci_bench_lane.log 2>&1 & lane=$$!; \
 	status=0; \
-	$(MAKE) lane-checks early || status=1; \
+	$(MAKE) lane-checks early withdrawn || status=1; \
 	wait $$top || status=1; \
 	wait $$lane || status=1; \
 	cat build/ci_bench_top.log build/ci_bench_lane.log; \
@@ -33,6 +33,10 @@ bench-lane:
 	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants --out build/signoff/fsed_lane.bench -j $(BENCH_JOBS)
 
 early: lane-early top-early
+
+# the withdrawn macro in any netlist or layout built so far
+withdrawn: lane-synth top-synth
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard build/fsed_*/results/1_synth.v build/fsed_*/results/6_final.v build/fsed_*/results/6_final.gds)
 
 model:
 	bash model/murphi/run.sh

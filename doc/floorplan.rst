@@ -117,14 +117,16 @@ the spine. Neighbouring lanes are 9.99 um (185 sites) apart, within the
 specification's 10 um. These channels are plain and hold no cells, except the
 one between lanes 5 and 6, where the clock enters and only its repeaters may
 stand. The spine is 60.21 um (223 rows) tall. A margin of 5.13 um (19 rows)
-along the outline holds the port buffers and the pins' wires. With a lane die
+along the outline holds the pins' wires and no rows, so the port buffers
+stand in the spine. With a lane die
 of width W and height H the outline is
 
 - width: 4 W + 3 x 9.99 + 2 x 5.13 um,
 - height: 2 H + 60.21 + 2 x 5.13 um.
 
-With the estimated lane this is 448.5 by 274.6 um, and with a lane die of 100
-um it is about 440 by 270 um. The outline follows the lane when that is fixed.
+With the lane of the current flow (96.228 by 98.28 um) this is 425.142 by
+267.03 um (``runs/top_place_4.rst``). The outline follows the lane until the
+lane is frozen.
 Lane ``k`` of the north row (``k`` = 0 to 3) stands at x = 5.13 + k (W + 9.99)
 and y = 5.13 + H + 60.21, and lane ``k + 4`` at the same x and y = 5.13.
 
@@ -170,19 +172,22 @@ Top pins
 Interface                                   Edge    Pins   Place                                      Layer
 ==========================================  ======  =====  =========================================  =====
 ``clk``, ``rst_n``                          south   2      channel between lanes 5 and 6              M7
-``in_data``                                 south   256    over lane 5, westward from that channel    M7
-other ``in_*``                              south   24     over lane 6, eastward from that channel    M7
-``out0_*``                                  north   267    over lane 1                                M7
-``out1_*``                                  north   267    over lane 2                                M7
+``in_data``                                 south   256    centred on the middle south channel        M7
+other ``in_*``                              south   24     beside ``in_data``                         M7
+``out0_*``                                  north   267    centred on the middle north channel        M7
+``out1_*``                                  north   267    interleaved with ``out0_*`` by bit         M7
 APB, ``irq``, scan and ``test_mode``        west    231    spine edge, from its top downward          M4
 **total**                                           1,047
 ==========================================  ======  =====  =========================================  =====
 
-South and north pins stand two M7 tracks (0.128 um) apart. ``in_data`` takes
-32.8 um and each output channel 34.2 um of the 102 um over its lane, so the
-buses run straight up or down over the inner lanes into the middle of the
-spine. The west pins stand four M4 tracks (0.192 um) apart and take 44.4 um of
-the spine's 60.21 um edge.
+The stream pins stand three M7 tracks apart at x = 180 to 235 um, and the
+output pins at 156 to 258 um, with bit ``k`` of ``out0_data`` and
+``out1_data`` side by side. Both groups are centred between the pin rows of
+the lanes beside them, because the global router takes the lanes as blocked
+up to M7 and brings every bus to its pins through the middle channels. The
+plan's routes straight over lanes 1, 2, 5 and 6 on M7 are therefore not used
+(``runs/top_place_3.rst``). The west pins stand four M4 tracks (0.192 um)
+apart and take 44.4 um of the spine's 60.21 um edge.
 
 Power grid
 ----------

@@ -1,0 +1,31 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS (0.63 V, 100 C)
+in the functional mode with 5% derates and 30 ps of uncertainty; hold is the
+worse of SS and FF. Placement figures have ideal clocks. Each record gives the
+tool's lines, the diagnosis and the fix.
+
+==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
+Record              Stage reached      WNS (ps)    TNS (ps)     Hold      Overflow    DRC        Cells          Decided
+==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
+lane_place_1        placement          -1.6        -6.8         n/a       n/a         n/a        n/a            the macro's delay derate had to be read
+                                                                                                                from the project's SDC at every stage
+lane_place_2        placement          -5.8        -34.1        n/a       n/a         n/a        13,963         outline from 56% (3 line buffers); the
+                                                                                                                ingress read pointer's fanout in the RTL
+lane_place_3        placement          +108.6      0            n/a       n/a         n/a        11,752         reworked lane RTL; outline to follow the
+                                                                                                                netlist until freeze
+lane_place_4        placement          +66.4       0            n/a       n/a         n/a        12,657         4 line buffers; outline derived by script
+lane_cts_1          clock tree         +1.0        0            +9.0      n/a         n/a        n/a            LVT clock gates, macros on the register
+                                                                                                                tree, delay cells for hold
+lane_route_1        detailed route     -3.0 (GR)   n/a          +10.0     0           4 stuck    n/a            odd macros one M4 track below the even
+lane_route_2        GDS                -14.1       -64.5        +6.7      0           0          n/a            first clean route (RCX figures)
+lane_signoff_1      full sign-off      -14.1       -64.5        +6.7      0           0          n/a            slew and drop repair, macro grid
+top_place_1         placement          met (see)   n/a          n/a       n/a         n/a        n/a            test controls buffered for shift
+top_place_2         clock tree         -0.1        n/a          n/a       n/a         n/a        n/a            lane views need the lane's clock tree
+top_place_3         global route       -104        -15,779      n/a       0           n/a        n/a            pins centred and interleaved by bit
+top_place_4         global route       -142.6      -700.3       -0.4      0           n/a        21,015         far-lane scan_in paths in func
+==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
+
+Area of the lane's cells after routing: 2,705.4 um2 (lane_route_2). The
+lane's die is 96.228 by 98.28 um and the top's 425.142 by 267.03 um.

@@ -12,35 +12,46 @@ OpenROAD-flow-scripts. The specification is in `doc/` (start at
 
 ![Lane after placement](runs/lane_place_4.png)
 
-*The lane after placement and repair (run record `runs/lane_place_4.rst`):
-copy A macros on the west, copy B on the east, line buffers along the south
-pin edge.*
+*The lane after placement and repair (`runs/lane_place_4.rst`): copy A
+macros on the west, copy B on the east, line buffers along the south pin
+edge. The top's congestion map after global routing is
+`runs/top_place_4.png`.*
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, reference model and
-ordering models are complete at full size; the lane has been taken through
-placement, clock tree and global routing, and the top through placement and
-global routing with the lane's abstract. Detailed routing, GDS and the whole
-`signoff run` at both levels are open. Figures below are from commit
-`FIGURES_COMMIT` unless a row names another run.
+ordering models are complete at full size. The lane has been taken to GDS and
+through one whole `signoff run`, which failed on setup (-14.1 ps), slew and
+static drop, all listed in `signoff/pending`. The top has been taken through
+placement, clock tree and global routing with the lane's views; its detailed
+routing, GDS and sign-off are open. The project's own scripts for scan shift,
+four-state reset simulation and flat timing are not written yet. Figures
+below come from commit 0e9c887 and the run records named beside them.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate | at most 5.0 cycles a line | 4.504 | bench `+test=workload`, `signoff run --only bench` |
+| Sustained rate | at most 5.0 cycles a line | 4.504 | bench `+test=workload`, `make bench-top` |
 | Line latency, no contention | at most 43 cycles | 42 | bench `+test=latency` |
 | Lane setup at SS, placed | within 50 ps of 1000 ps | +66.4 ps WNS, 0 TNS | `runs/lane_place_4.rst` |
+| Lane setup at SS, routed and extracted | met | -14.1 ps, 13 endpoints | `runs/lane_signoff_1.rst` |
+| Lane hold at SS and FF, routed | met | +6.7 ps | `runs/lane_signoff_1.rst` |
+| Lane slew | Liberty limits | 79 pins over 320 ps at SS | `runs/lane_signoff_1.rst` |
+| Lane static IR drop | 0.4% | 0.430% VDD, 0.437% VSS | `runs/lane_signoff_1.rst` |
+| Lane routing, DRC, LVS | clean | clean (macros as black boxes) | `runs/lane_signoff_1.rst` |
 | Lane cells (estimate 20,000) | ceiling 40,000 | 12,321 at synthesis, 12,657 placed | `runs/lane_place_4.rst` |
 | Lane starting utilization | 56% | 56.00% | `runs/lane_place_4.rst` |
-| SLVT share, lane | at most 25% | 25.0% synthesis, 17.5% placed | `runs/lane_place_4.rst` |
-| Scan chains | at most 600 flops (540 planned) | 451 longest in the lane | `runs/lane_place_4.rst` |
-| Withdrawn macro | none in any netlist or GDS | none in the lane netlist | `scripts/check_withdrawn.py` |
-| Top setup at SS, placed | met | TOP_WNS | TOP_RUN |
-| Top cells (estimate 15,500) | ceiling 31,000 | TOP_CELLS | TOP_RUN |
-| Spine congestion | no overflow | TOP_OVERFLOW | TOP_RUN |
-| Static IR drop | 0.4% lane, 1.6% top | not measured yet | open |
-| Hold at SS and FF, routed | met | not measured yet | open |
-| DRC, LVS, antennas | clean | not run yet | open |
+| SLVT share, lane | at most 25% | 25.0% at synthesis, 17.5% placed | `runs/lane_place_4.rst` |
+| SLVT share, top | at most 25% | 0% | `runs/top_place_4.rst` |
+| Top cells (estimate 15,500) | ceiling 31,000 | 17,677 at synthesis, 20,465 placed | `runs/top_place_4.rst` |
+| Top setup at SS, global route | met | -142.6 ps on four `scan_in` paths | `runs/top_place_4.rst` |
+| Spine congestion | no overflow | 0 after 17 rounds | `runs/top_place_4.rst` |
+| Scan chains | at most 600 flops (540 planned) | 451 longest in the lane; top chains not stitched | `runs/lane_place_4.rst` |
+| Withdrawn macro | none in any netlist or GDS | none in the lane's netlist | `scripts/check_withdrawn.py` |
+| Top static IR drop | 1.6% | not measured | open |
+
+The outlines follow the netlists until RTL freeze, which has not been
+declared: the lane is 96.228 by 98.28 um and the top 425.142 by 267.03 um.
+The runs table is `runs/runs.rst`.
 
 `LINE_BUFFERS` is 4. By the specification's sizing rule it is the value
 nearest 20,000 lane cells among those whose workload run meets 5.0 cycles a
@@ -66,13 +77,19 @@ The test command, which `.ci/run` runs after installing what it uses:
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` on
 both levels, the lane's flow through placement with its placement checks and
 floorplan and scan target checks, and `signoff run --early` on the placed lane
-and on the top's synthesized netlist. Other targets:
+and on the top's synthesized netlist. A clean run takes about 20 minutes.
+
+Weaknesses known from the tests: the mutant draw of the top leaves one
+survivor, the lane's header-error flag of its second ingress entry, which no
+port shows because the top flags header faults itself (shown by simulation,
+not proved). The bench's ten runs take about 20 s of simulation alone and
+80 to 120 s on a loaded machine, over the 40 s aimed at. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
-| `make lane-place`, `lane-cts`, `lane-route` | lane flow stages; each reruns when its inputs' content changes |
-| `make top-place`, `top-grt` | top flow stages with the lane's abstract |
+| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | lane flow stages; each reruns when its inputs' content changes |
+| `make top-lane-views`, `top-place`, `top-grt` | the lane's views, and top flow stages with them |
 | `make docs` | docutils check of the chapters |
 
 `build/` holds every result. It may be a link to a cache folder; nothing in it
