@@ -27,10 +27,10 @@ test-model:
 bench: bench-top bench-lane
 
 bench-top:
-	signoff run signoff/fsed_top.toml --only lock,design,bench,mutants --out build/signoff/fsed_top.bench -j $(BENCH_JOBS)
+	signoff run signoff/fsed_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/fsed_top.bench -j $(BENCH_JOBS)
 
 bench-lane:
-	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants --out build/signoff/fsed_lane.bench -j $(BENCH_JOBS)
+	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/fsed_lane.bench -j $(BENCH_JOBS)
 
 early: lane-early top-early
 

@@ -74,8 +74,8 @@ The test command, which `.ci/run` runs after installing what it uses:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` on
-both levels, the lane's flow through placement with its placement checks and
+It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+on both levels, the lane's flow through placement with its placement checks and
 floorplan and scan target checks, and `signoff run --early` on the placed lane
 and on the top's synthesized netlist. A clean run takes about 20 minutes.
 
