@@ -153,8 +153,10 @@ $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.in $(if $(wildcard $(LANE_RESULT
 lane-route: $(LANE_STAMPS)/route.done
 
 # ECO on the routed lane: slew, setup and hold repaired against extracted
-# parasitics, then the touched nets routed again. Its result is the routed
-# database that the final stage fills.
+# parasitics, then the touched nets routed again. The margins stay with the
+# stages before, so the ECO mends only what sign-off would fail, and passes
+# the routed database through unchanged when nothing fails. Its result is
+# the routed database that the final stage fills.
 LANE_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(LANE_DONT_USE)"
 
 $(LANE_STAMPS)/eco.in: FORCE $(LANE_STAMPS)/route.done
@@ -166,7 +168,7 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.in
 	  $(LANE_OPENROAD) flow/fsed_lane/extract.tcl > $(LANE_DIR)/logs/5_4_eco_extract.log 2>&1
 	$(LANE_ECO_ENV) ECO_INPUT=$(LANE_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(LANE_RESULTS)/5_2_route.odb \
 	ECO_SPEF=$(LANE_RESULTS)/5_2_drt.spef ECO_SDC=constraints/fsed_lane.sdc \
-	ECO_DRC=$(LANE_DIR)/reports/5_4_eco_drc.rpt ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	ECO_DRC=$(LANE_DIR)/reports/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
 	  $(LANE_OPENROAD) flow/fsed_lane/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_4_eco.log; exit 1; }
 	$(LANE_ECO_ENV) EXTRACT_DB=$(LANE_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_4_eco.spef \

@@ -110,6 +110,24 @@ south band         1,140.1      636.7        55.8%
 The south band is 12.1 um tall on this outline (9.96 um in run 3), and the
 fourth line buffer spreads from it into the centre.
 
+Rebuilt placement
+-----------------
+
+The first routing run ("Lane routing 1") moved the odd macro of each
+column one M4 track down, and the first sign-off run ("Lane sign-off 1")
+gave the macros an M5 grid of their own. The lane was placed again on the
+same outline, and the picture above is of that placement.
+
+=================================  ===========  ===========
+Figure                             run 4        rebuilt
+=================================  ===========  ===========
+cells                              12,657       12,644
+SLVT share                         17.5%        17.5%
+WNS, SS                            +66.4 ps     +63.7 ps
+hold buffers at placement          21           17
+south band density                 55.8%        55.7%
+=================================  ===========  ===========
+
 Not checked
 -----------
 

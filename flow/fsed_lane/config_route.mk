@@ -4,11 +4,12 @@
 # clock tree
 # A tree of LVT buffers no larger than x12, in clusters of 20 flops within
 # 20 um, keeps every clock pin far under the 60 ps slew limit at the typical
-# corner. The clock gates count as macro sinks for the tree builder, and its
-# default clusters of 4 within 84 um spread the gated registers over 70 ps;
-# within 20 um they stay within 50 ps of the free ones at every corner. The
-# macros' clock pins join the tree in cts_post.tcl, which then repairs timing
-# against budgets that follow the tree.
+# corner. The clock gates count as macro sinks for the tree builder. Its
+# default clusters of 4 gates within 84 um left the ingress registers about
+# 40 ps before the mean arrival; within 20 um the registers on port paths
+# stand within 35 ps of it. The macros' clock pins join the tree in
+# cts_post.tcl, which then repairs timing against budgets that follow the
+# tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 20 \

@@ -50,6 +50,28 @@ if {![llength $leaves]} {
   error "cts_post: the clock tree has no leaf buffers"
 }
 
+# centres of the standard cell grid's M5 VDD straps, away from the macros
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDX] > [$wire getDY]} {
+      continue
+    }
+    set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+    set clear 1
+    foreach pin $::table_clock_pins {
+      set box [[$pin getInst] getBBox]
+      if {$centre > [$box xMin] - round(1.08 * $dbu) && $centre < [$box xMax] + round(1.08 * $dbu)} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend straps $centre
+    }
+  }
+}
+set straps [lsort -unique -integer $straps]
+
 # table macro clocks
 # Each macro gets a buffer of its own beside its clock pin, a twin of the
 # nearest leaf buffer fed from the same net, so that it is clocked with the
@@ -77,11 +99,22 @@ foreach pin $::table_clock_pins {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # beside the pin, in the channel that the pin faces
+  # In the channel that the pin faces, on the nearest M5 supply strap. At the
+  # end of a row, against the macro's halo, the buffer's current ran 5 um
+  # along the rails and dropped 2.9 mV, over the lane's 0.4% share.
   set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
   set width [[$buffer getMaster] getWidth]
-  set buffer_x [expr {$side > 0 ? $x + round(0.5 * $dbu) : $x - round(0.5 * $dbu) - $width}]
-  $buffer setLocation $buffer_x $y
+  set buffer_x ""
+  foreach strap $straps {
+    if {($strap - $x) * $side > round(1.5 * $dbu) &&
+        ($buffer_x eq "" || abs($strap - $x) < abs($buffer_x - $x))} {
+      set buffer_x $strap
+    }
+  }
+  if {$buffer_x eq ""} {
+    error "cts_post: no M5 strap in the channel beside [$macro getName]"
+  }
+  $buffer setLocation [expr {$buffer_x - $width / 2}] $y
   $buffer setPlacementStatus PLACED
   utl::info FLW 911 [format "cts_post: %s clocked by %s, twin of %s (%.1f um away)" \
     [$macro getName] [$buffer getName] [$nearest getName] [expr {double($best) / $dbu}]]

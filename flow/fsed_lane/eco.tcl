@@ -73,7 +73,28 @@ foreach net [$block getNets] {
 }
 utl::info FLW 930 "eco: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 40 -verbose 1
+if {$touched == 0} {
+  close [open $::env(ECO_DRC) w]
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+# The router can stop on a pin without an access point, on a net that the
+# repair did not touch. That net loses its wires too, and routing starts
+# again.
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 40 -verbose 1} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || [incr attempts] > 5} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 931 "eco: no access to $pin_name, routing [$net getName] again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_connect
 
 write_db $::env(ECO_OUTPUT)
