@@ -3,10 +3,11 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BENCH_JOBS ?= 3
 
-.PHONY: ci test-model bench bench-top bench-lane early withdrawn model docs clean
+.PHONY: ci test-model bench bench-top bench-lane early withdrawn signoff own-checks model docs clean
 
 include flow/flow.mk
 include flow/fsed_top/top.mk
+include scripts/own_checks.mk
 
 # everything CI runs; the two benches run beside the flow, whose own make
 # steps must stay in order
@@ -37,6 +38,30 @@ early: lane-early top-early
 # the withdrawn macro in any netlist or layout built so far
 withdrawn: lane-synth top-synth
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard build/fsed_*/results/1_synth.v build/fsed_*/results/6_final.v build/fsed_*/results/6_final.gds)
+
+# Every level from RTL to GDS, lane first, each signed off, then the project's
+# own checks. The top is made in a make of its own, which finds the lane's
+# views. Every step runs, and the target fails if any failed.
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	@status=0; \
+	$(MAKE) lane-final lane-views || exit 1; \
+	signoff run signoff/fsed_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-final || exit 1; \
+	signoff run signoff/fsed_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# each runs, and the target fails if any failed
+OWN_CHECKS = lane-checks withdrawn top-bumps scan-shift four-state
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 model:
 	bash model/murphi/run.sh

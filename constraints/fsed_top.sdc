@@ -5,14 +5,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } elseif {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } else {
-  error "fsed_top.sdc: set SIGNOFF_MODE to func or shift"
+  error "fsed_top.sdc: set SIGNOFF_MODE to func, shift or both"
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift both}} {
   error "fsed_top.sdc: unknown mode $mode"
 }
 
 # clocks
-set core_period [dict get {func 1000 shift 10000} $mode]
+set core_period [dict get {func 1000 shift 10000 both 1000} $mode]
 create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
@@ -37,10 +37,17 @@ if {[llength $table_macro]} {
 # test controls
 # Scan shift holds scan_en and test_mode high and the functional mode holds
 # both low, so each mode times only its own paths through the scan muxes,
-# the reset bypasses and the clock gate test enables.
-set test_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_level [get_ports scan_en]
-set_case_analysis $test_level [get_ports test_mode]
+# the reset bypasses and the clock gate test enables. The flow's own mode
+# (both) leaves them free and times the scan links at the functional period,
+# so that its hold repair covers them too.
+if {$mode ne "both"} {
+  set test_level [expr {$mode eq "shift" ? 1 : 0}]
+  set_case_analysis $test_level [get_ports scan_en]
+  set_case_analysis $test_level [get_ports test_mode]
+} else {
+  # Both controls are static in every real mode, so no path starts at them.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -66,7 +73,7 @@ set core_scan_in [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] $apb
 set core_scan_out [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] $apb_scan_out]
 
 # port budgets, from the mean clock arrival at the registers
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set_input_delay {*}$core_outside -max 400 $stream_inputs
   set_output_delay {*}$core_outside -max 400 $stream_outputs
   set_input_delay {*}$core_outside -max 500 $channel_inputs
@@ -105,3 +112,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # period and have no hold relation.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
+
+# scan ports in the flow's mode
+# The scan pins reach the far lanes only through gates on scan_en, so their
+# setup is timed in shift, and in func they are constant. Without case
+# analysis those paths would be timed at 1 GHz and buffered for nothing; their
+# hold is still repaired here.
+if {$mode eq "both"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

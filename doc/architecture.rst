@@ -285,3 +285,12 @@ in LVT. SLVT is held to at most 25% of the cells at each level.
 The cell budget is 20,000 cells a lane and 15,500 at the top, about 176,000 in
 all. The static IR budget is 0.4% in the lane and 1.6% at the top (chapter
 Floorplan).
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. The lane's outline is fixed at 96.228 by
+98.28 um (9,457.3 um2) and the top's at 425.142 by 267.03 um (113,525.7 um2),
+as derived in the chapter Floorplan. After freeze, an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes it
+gives that reason.

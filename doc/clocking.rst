@@ -175,24 +175,29 @@ Scan
 
 All flip-flops are scan flip-flops. The flow swaps the flip-flops for ``SDFH``
 cells and stitches the chains by placement. The specification's limit is 600
-flip-flops a chain, and the flow stitches at most 540. The flip-flop counts
-below are estimates until the first synthesis.
+flip-flops a chain, and the flow stitches at most 540. The counts below are
+those that the flow stitched on the current netlists.
 
 ===========  ===================================  ==========  ==========  ======================
 Chains       Scan bits                            Clock       Number      Flip-flops a chain
 ===========  ===================================  ==========  ==========  ======================
-lane         8k + j for lane k, chain j           core_clk    64          about 410
-top, core    64 to 70                             core_clk    7           about 330
-top, APB     71                                   apb_clk     1           about 130
+lane         8k + j for lane k, chain j           core_clk    64          450 or 451
+top, core    64 to 70                             core_clk    7           414 or 415
+top, APB     71                                   apb_clk     1           82
 ===========  ===================================  ==========  ==========  ======================
 
 A chain holds flip-flops of one clock only, and it never ends on the first
 stage of a synchronizer, so that no first stage drives a port. Each lane has
-eight chains, and the top wires them to its ``scan_in`` and ``scan_out`` pins.
-At the top's pins each ``scan_out`` is the last flip-flop of its chain ANDed
-with ``scan_en``. In ``func`` it is therefore constant, and the path from the
-far lanes, about 480 ps against its 500 ps budget, is not timed at 1.0 GHz. In
-``shift`` it is timed at 100 MHz against the 4 ns port budget.
+eight chains, which start and end at its south edge. The top's own chains run
+east along a horizontal stripe of the spine and back, so that they start and
+end near the west pins.
+
+The top wires the lanes' chains to its ``scan_in`` and ``scan_out`` pins
+through AND gates with ``scan_en``, one at each lane input and one at each
+``scan_out`` pin. In ``func`` both are therefore constant, and the paths
+between the west pins and the far lanes (about 400 um, 140 ps over the 500 ps
+budget at global route before the gates were added) are not timed at 1.0 GHz.
+In ``shift`` they are timed at 100 MHz against the 4 ns port budget.
 
 In ``shift`` the reset synchronizers are bypassed by ``test_mode``. The tester
 therefore holds both reset ports high while it shifts.
@@ -205,3 +210,7 @@ with the test enable on ``scan_en``. All gated flip-flops are thus clocked in
 ``shift``. Each lane has one gate on each byte pair of each line buffer (32 x
 ``LINE_BUFFERS`` gates). A gate is placed beside the flip-flops it drives and
 is part of their clock tree. Its enable is timed by the clock-gating check.
+In the layout each gate is swapped for its LVT twin (``ICGx1_ASAP7_75t_L``)
+ahead of the clock tree, so that its delay follows the corner as the LVT tree
+buffers do. With the RVT gate, a tree balanced at SS clocked the gated
+registers 50 ps before the others at FF.

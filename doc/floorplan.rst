@@ -20,6 +20,13 @@ root of that area over 0.56 in whole rows. The die adds 4 rows (1.08 um) on
 each side for the pins' wires. The flow takes the outline from the synthesized
 netlist by this rule, and its figure supersedes the estimate below.
 
+The outline was fixed at RTL freeze. The synthesized lane has 12,321 cells
+(1,990.0 um2), which the scan swap and the split of tie cells bring to
+2,254.6 um2, and its eight macros take 2,809.0 um2. At 56.00% the core is
+94.068 by 96.12 um (1,742 sites by 356 rows, 9,041.8 um2), and the die is
+96.228 by 98.28 um (9,457.3 um2). The flow stops if a netlist gives another
+outline.
+
 Before the first synthesis the area is estimated as follows.
 
 ==========================================  ========  ===========  ===========
@@ -59,8 +66,11 @@ east inner          W - 30.72 to W - 22.36    MY            ``s1be``, ``s1bo``
 east outer          W - 8.36 to W             R0            ``s0be``, ``s0bo``
 ==================  ========================  ============  ==========================
 
-W is the core width. The two rows take 84 um of the core's height, and rows
-keep a halo of 1.08 um (4 rows, 20 sites) around each macro. The macros' supply
+W is the core width. The two rows take 84.048 um of the core's height, and
+rows keep a halo of 1.08 um (4 rows, 20 sites) around each macro. The odd
+bank stands one M4 track lower than the even bank above it, since the even
+macro's lowest pin wire would otherwise break the M4 spacing to the odd
+macro's obstruction. The macros' supply
 pins are M4 bars across their whole width, reached by the lane's M5 straps. The
 macros block M1 to M4.
 
@@ -124,9 +134,8 @@ of width W and height H the outline is
 - width: 4 W + 3 x 9.99 + 2 x 5.13 um,
 - height: 2 H + 60.21 + 2 x 5.13 um.
 
-With the lane of the current flow (96.228 by 98.28 um) this is 425.142 by
-267.03 um (``runs/top_place_4.rst``). The outline follows the lane until the
-lane is frozen.
+With the frozen lane (96.228 by 98.28 um) the top's die is 425.142 by 267.03
+um (113,525.7 um2).
 Lane ``k`` of the north row (``k`` = 0 to 3) stands at x = 5.13 + k (W + 9.99)
 and y = 5.13 + H + 60.21, and lane ``k + 4`` at the same x and y = 5.13.
 
@@ -198,7 +207,8 @@ Level  Layer           Use
 lane   M1, M2          rails along the rows, 0.018 um wide
 lane   M4              the macros' own supply bars
 lane   M5              vertical straps in VDD and VSS pairs, 0.12 um wide at a 5.4 um
-                       pitch, across the macros, joined to their M4 bars and to the rails
+                       pitch, joined to the rails. Over each macro, three pairs of its
+                       own at a 2.7 um pitch, joined to its M4 bars and the M6 straps
 lane   M6              horizontal straps in pairs, 0.288 um wide at a 5.4 um pitch. They
                        are the lane's supply pins.
 top    M1, M2          rails along the rows of the spine and the margins

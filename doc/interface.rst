@@ -65,7 +65,7 @@ Port                    Dir    Width    Clock      Edge    Function
 
 Every output of the top comes from a flip-flop, except ``scan_out``, which is
 the last flip-flop of its chain gated by ``scan_en``. ``scan_out`` is low when
-``scan_en`` is low. Chains 0 to 63 are the lanes' chains (lane ``k``, chain
+``scan_en`` is low, and ``scan_in`` is ignored while ``scan_en`` is low. Chains 0 to 63 are the lanes' chains (lane ``k``, chain
 ``j`` is bit ``8k + j``), chains 64 to 70 are clocked by ``clk`` and chain 71 by
 ``apb_pclk``. In the RTL the chains are not stitched and every ``scan_out`` is
 low.

@@ -69,8 +69,11 @@ $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.in $(if $(wildcard $(LANE_RESULT
 
 lane-synth: $(LANE_STAMPS)/synth.done
 
-# The outline follows the synthesized netlist until RTL freeze.
+# The outline comes from the synthesized netlist by the rule of 56% starting
+# utilization. It was frozen with the RTL, so a netlist that gives another
+# outline stops the flow.
 LANE_OUTLINE := $(LANE_DIR)/outline.mk
+LANE_FROZEN_DIE := 0 0 96.228 98.280
 
 $(LANE_STAMPS)/outline.in: FORCE $(LANE_STAMPS)/synth.done
 	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.odb flow/fsed_lane/outline.tcl
@@ -81,6 +84,8 @@ $(LANE_OUTLINE): $(LANE_STAMPS)/outline.in
 	  openroad -exit -no_init -threads 1 flow/fsed_lane/outline.tcl > $(LANE_DIR)/logs/outline.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/outline.log; exit 1; }
 	@cat $(LANE_DIR)/reports/outline.rpt
+	@grep -qx 'export DIE_AREA = $(LANE_FROZEN_DIE)' $@ \
+	  || { echo "lane-outline: the netlist gives another outline than the frozen $(LANE_FROZEN_DIE)"; rm -f $@; exit 1; }
 
 lane-outline: $(LANE_OUTLINE)
 

@@ -21,11 +21,15 @@ lane_cts_1          clock tree         +1.0        0            +9.0      n/a   
 lane_route_1        detailed route     -3.0 (GR)   n/a          +10.0     0           4 stuck    n/a            odd macros one M4 track below the even
 lane_route_2        GDS                -14.1       -64.5        +6.7      0           0          n/a            first clean route (RCX figures)
 lane_signoff_1      full sign-off      -14.1       -64.5        +6.7      0           0          n/a            slew and drop repair, macro grid
+lane_eco_1          ECO                +15.5       0            +4.9      0           0          n/a            repair margins before routing; the ECO
+                                                                                                                at zero margin passes a clean route
+lane_signoff_2      full sign-off      +5.3        0            +5.8      0           0          16,048         macro clock buffers on M5 straps;
+                                                                                                                SIGNOFF PASS, recorded
 top_place_1         placement          met (see)   n/a          n/a       n/a         n/a        n/a            test controls buffered for shift
 top_place_2         clock tree         -0.1        n/a          n/a       n/a         n/a        n/a            lane views need the lane's clock tree
 top_place_3         global route       -104        -15,779      n/a       0           n/a        n/a            pins centred and interleaved by bit
 top_place_4         global route       -142.6      -700.3       -0.4      0           n/a        21,015         far-lane scan_in paths in func
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
-Area of the lane's cells after routing: 2,705.4 um2 (lane_route_2). The
+Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The
 lane's die is 96.228 by 98.28 um and the top's 425.142 by 267.03 um.

@@ -44,16 +44,41 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_skip_io_post.tcl
 
 # clock tree
+# The lanes' clock pins are macro sinks, which the tree builder reaches early
+# by the insertion delay of the lane's timing view. LVT buffers no larger than
+# x12 keep the spine's long branches under the clock slew limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export FSED_TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+
+# timing repair, after the tree and at global route
+# The hold margin covers detailed routing and the difference between the
+# lanes' timing views and flat timing. The setup and slew margins cover what
+# global routing's estimate misses, as in the lane.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# detailed route and GDS
+# The lanes' layout comes from their own GDS. The table macros inside them
+# have no layout in the kit and stay black boxes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export DETAILED_ROUTE_END_ITERATION = 40
+export ADDITIONAL_GDS = $(FSED_LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl

@@ -2,7 +2,7 @@
 # and lane file list they reuse. Each stage reruns when the content hash of
 # its inputs changes.
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-early top-images
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-images top-bumps
 
 TOP_DIR := build/fsed_top
 TOP_RESULTS := $(TOP_DIR)/results
@@ -11,6 +11,8 @@ TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_THREADS ?= 6
 # 0 skips the timing repair after global routing, for runs that judge congestion only
 TOP_GRT_REPAIR ?= 1
+# worst setup slack at global route (ps) from which detailed routing may start
+TOP_ROUTE_FROM ?= -20
 LANE_STUB := $(TOP_DIR)/lane/fsed_lane_ports.sv
 TOP_VERILOG ?= $(filter-out rtl/common/sram_256x32.sv,$(sort $(wildcard rtl/common/*.sv))) \
                $(sort $(wildcard rtl/top/*.sv)) $(LANE_STUB)
@@ -18,13 +20,11 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD_EXE ?= openroad
 
 # lane views
-# The lane's abstract and timing views are written from its newest database
-# at placement or later. Until they exist the top uses a stand-in outline,
-# which has the RTL's ports and no timing. The choice is made when make starts.
-LANE_VIEWS := build/fsed_lane/views
-LANE_VIEW_SOURCE = $(lastword $(wildcard $(addprefix $(LANE_RESULTS)/,3_place.odb 4_cts.odb 6_final.odb)))
+# The lane's abstract and timing views are written from its routed database
+# (lane-views). Until they exist the top uses a stand-in outline, which has
+# the RTL's ports and no timing. The choice is made when make starts.
 LANE_STANDIN_LEF := $(TOP_DIR)/lane/fsed_lane_standin.lef
-LANE_STANDIN_SIZE := $(or $(shell awk '$$1 == "export" && $$2 == "DIE_AREA" {print $$6, $$7}' flow/fsed_lane/config.mk),100.008 99.900)
+LANE_STANDIN_SIZE := $(word 3,$(LANE_FROZEN_DIE)) $(word 4,$(LANE_FROZEN_DIE))
 
 ifneq ($(wildcard $(LANE_VIEWS)/fsed_lane.lef),)
   TOP_LANE_LEF := $(LANE_VIEWS)/fsed_lane.lef
@@ -35,23 +35,7 @@ else
 endif
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIBS)
 
-$(TOP_STAMPS)/lane_views.in: FORCE
-	@test -n "$(LANE_VIEW_SOURCE)" || { echo "top: the lane has no placed database yet"; exit 1; }
-	@$(STAMP) $@ $(LANE_VIEW_SOURCE) constraints/fsed_lane.sdc flow/fsed_top/lane_views.tcl \
-	  build/kit/asap7.in -- $(LANE_VIEW_SOURCE)
-
-$(TOP_STAMPS)/lane_views.done: $(TOP_STAMPS)/lane_views.in $(if $(wildcard $(LANE_VIEWS)/fsed_lane.lef),,FORCE)
-	mkdir -p $(LANE_VIEWS) $(TOP_DIR)/logs $(TOP_DIR)/lane
-	for corner in slow fast typical; do \
-	  FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) LANE_DATABASE=$(LANE_VIEW_SOURCE) \
-	  LANE_VIEWS=$(LANE_VIEWS) VIEW_CORNER=$$corner \
-	  $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) flow/fsed_top/lane_views.tcl \
-	    > $(TOP_DIR)/logs/lane_views_$$corner.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/lane_views_$$corner.log; exit 1; }; \
-	done
-	touch $@
-
-top-lane-views: $(TOP_STAMPS)/lane_views.done
+top-lane-views: lane-views
 
 # the lane's ports, as a black box for synthesis and as the stand-in outline
 $(TOP_STAMPS)/lane_ports.in: FORCE build/kit/asap7.done
@@ -78,14 +62,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VERILOG_FILES="$(addprefix $(FSED_ROOT)/,$(TOP_VERILOG))" \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   FSED_LANE_LEF=$(FSED_ROOT)/$(TOP_LANE_LEF) \
-  FSED_LANE_LIBS="$(addprefix $(FSED_ROOT)/,$(TOP_LANE_LIBS))"
+  FSED_LANE_LIBS="$(addprefix $(FSED_ROOT)/,$(TOP_LANE_LIBS))" \
+  FSED_LANE_GDS=$(FSED_ROOT)/$(LANE_RESULTS)/6_final.gds
 
-TOP_FLOW_FILES = flow/flow.mk flow/fsed_top/top.mk flow/fsed_top/config.mk build/kit/asap7.in
+# From the clock tree on, the flow times the functional and the shift paths
+# in one mode (both, in the SDC), and every stage reads the project's SDC with
+# the tree marked as built, so that the port budgets count from the tree's
+# mean arrival.
+TOP_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(TOP_ORFS))
+define top_built_sdc
+	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_top.sdc; } > $(1)
+endef
+
+TOP_FLOW_FILES = flow/flow.mk flow/fsed_top/top.mk flow/fsed_top/config.mk build/kit/asap7.in flow/common/scan.tcl \
+  flow/fsed_top/final_report_pre.tcl
 
 # figures of a stage: cells, threshold voltages and setup at SS; the congestion
 # map comes from the global route hook
 define top_report
-	REPORT_STAGE=$(1) FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
+	REPORT_STAGE=$(1) SIGNOFF_MODE=func FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
 	  FSED_LANE_LEF=$(TOP_LANE_LEF) FSED_LANE_LIBS="$(TOP_LANE_LIBS)" \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) flow/fsed_top/report.tcl \
 	  > $(TOP_REPORTS)/$(1)_figures.log 2>&1 \
@@ -107,17 +102,21 @@ top-synth: $(TOP_STAMPS)/synth.done
 
 $(TOP_STAMPS)/floorplan.in: FORCE $(TOP_STAMPS)/synth.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
-	  flow/fsed_top/floorplan.tcl flow/fsed_top/pdn.tcl -- $(TOP_DONT_USE)
+	  constraints/fsed_top.sdc flow/fsed_top/floorplan.tcl flow/fsed_top/pdn.tcl flow/fsed_top/floorplan_post.tcl \
+  -- $(TOP_DONT_USE)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.in $(if $(wildcard $(TOP_RESULTS)/2_floorplan.odb),,FORCE)
+	cp constraints/fsed_top.sdc $(TOP_RESULTS)/1_synth.sdc
 	$(TOP_ORFS) do-floorplan
+	cp constraints/fsed_top.sdc $(TOP_RESULTS)/2_floorplan.sdc
 	touch $@
 
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 
 $(TOP_STAMPS)/place.in: FORCE $(TOP_STAMPS)/floorplan.done
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) flow/fsed_top/resize_pre.tcl flow/fsed_top/report.tcl -- $(TOP_DONT_USE)
+	  $(TOP_LANE_VIEWS) flow/fsed_top/resize_pre.tcl flow/fsed_top/place_skip_io_post.tcl flow/fsed_top/report.tcl \
+  -- $(TOP_DONT_USE)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.in $(if $(wildcard $(TOP_RESULTS)/3_place.odb),,FORCE)
 	$(TOP_ORFS) do-place
@@ -128,10 +127,14 @@ top-place: $(TOP_STAMPS)/place.done
 
 $(TOP_STAMPS)/cts.in: FORCE $(TOP_STAMPS)/place.done
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) constraints/fsed_top.sdc flow/fsed_top/cts_post.tcl -- $(TOP_DONT_USE)
+	  $(TOP_LANE_VIEWS) constraints/fsed_top.sdc flow/fsed_top/cts_pre.tcl flow/fsed_top/cts_post.tcl \
+	  -- $(TOP_DONT_USE)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.in $(if $(wildcard $(TOP_RESULTS)/4_cts.odb),,FORCE)
-	$(TOP_ORFS) do-cts
+	cp constraints/fsed_top.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS_BUILT) do-4_1_cts do-4_cts
+	$(call top_built_sdc,$(TOP_RESULTS)/4_cts.sdc)
+	$(call top_report,4_cts)
 	touch $@
 
 top-cts: $(TOP_STAMPS)/cts.done
@@ -141,11 +144,39 @@ $(TOP_STAMPS)/grt.in: FORCE $(TOP_STAMPS)/cts.done
 	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_DONT_USE) $(TOP_GRT_REPAIR)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.in $(if $(wildcard $(TOP_RESULTS)/5_1_grt.odb),,FORCE)
-	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(TOP_GRT_REPAIR)),1,0) do-5_1_grt
+	$(TOP_ORFS_BUILT) SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(TOP_GRT_REPAIR)),1,0) do-5_1_grt
+	$(call top_built_sdc,$(TOP_RESULTS)/5_1_grt.sdc)
 	$(call top_report,5_1_grt)
 	touch $@
 
 top-grt: $(TOP_STAMPS)/grt.done
+
+# detailed route to M7, only from a global route without overflow and with
+# setup at the slow corner within 20 ps
+$(TOP_STAMPS)/route.in: FORCE $(TOP_STAMPS)/grt.done
+	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
+	  scripts/check_global_route.py -- $(TOP_DONT_USE)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.in $(if $(wildcard $(TOP_RESULTS)/5_2_route.odb),,FORCE)
+	$(PYTHON_EXE) scripts/check_global_route.py $(TOP_DIR)/logs/5_1_grt.log $(TOP_DIR)/logs/5_1_grt.json $(TOP_ROUTE_FROM)
+	$(TOP_ORFS_BUILT) do-5_2_route
+	@echo "top-route: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt) violations left by detailed routing"
+	touch $@
+
+top-route: $(TOP_STAMPS)/route.done
+
+# fill, final report with extraction, and the GDS with the lanes' layout
+$(TOP_STAMPS)/final.in: FORCE $(TOP_STAMPS)/route.done
+	@$(STAMP) $@ $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
+	  $(LANE_RESULTS)/6_final.gds -- $(TOP_DONT_USE)
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.in $(if $(wildcard $(TOP_RESULTS)/6_final.gds),,FORCE)
+	$(TOP_ORFS_BUILT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_built_sdc,$(TOP_RESULTS)/5_route.sdc)
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_BUILT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+top-final: $(TOP_STAMPS)/final.done
 
 # constraints of both modes on the synthesized netlist
 top-early: $(TOP_STAMPS)/synth.done
@@ -160,3 +191,12 @@ top-images: $(TOP_STAMPS)/place.done
 	IMAGE_DATABASE=$(TOP_RESULTS)/3_place.odb IMAGE_PREFIX=$(FSED_ROOT)/$(TOP_DIR)/images/3_place \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads $(TOP_THREADS) flow/fsed_top/images.tcl
 	test -s $(TOP_DIR)/images/3_place_placement.png
+
+# the bump sites in signoff/fsed_top.toml against those of the current grid
+top-bumps: $(TOP_STAMPS)/floorplan.done
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD_EXE) -exit -no_init scripts/bump_sites.tcl \
+	  > $(TOP_DIR)/logs/bump_sites.log 2>&1 || { tail -5 $(TOP_DIR)/logs/bump_sites.log; exit 1; }
+	sed -n '/^# VDD/,$$p' $(TOP_DIR)/logs/bump_sites.log > $(TOP_DIR)/bump_sites.toml
+	test -s $(TOP_DIR)/bump_sites.toml
+	sed -n '/^# VDD/,/^\]/p; /^# VSS/,/^\]/p' signoff/fsed_top.toml | diff - $(TOP_DIR)/bump_sites.toml \
+	  && echo "top-bumps: the bump sites match the grid"

@@ -88,7 +88,6 @@ module fsed_input_buffer
       read_hot <= DEPTH'(1);
       count <= '0;
       in_ready <= 1'b0;
-      in_active <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
@@ -99,6 +98,16 @@ module fsed_input_buffer
       end
       count <= 2'(count_after_push - {2'b0, pop});
       in_ready <= count_after_push < 3'(DEPTH);
+    end
+  end
+
+  // Kept apart from the equal lane reset register, so that it can stand by
+  // its pin on the south edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_active <= 1'b0;
+    end else begin
       in_active <= 1'b1;
     end
   end

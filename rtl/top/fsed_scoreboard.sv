@@ -179,17 +179,34 @@ module fsed_scoreboard
 
   assign release_ptr = pointer;
 
+  // channel active flags
+  // Each flag has its own register, kept apart from the equal lane reset
+  // register, so that it can stand by its pins on the north edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out0_active <= 1'b0;
+    end else begin
+      out0_active <= 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out1_active <= 1'b0;
+    end else begin
+      out1_active <= 1'b1;
+    end
+  end
+
   // credits
   // a returned credit is registered at the north edge and counted one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out0_active <= 1'b0;
-      out1_active <= 1'b0;
       credit_seen <= '0;
       credits <= '0;
     end else begin
-      out0_active <= 1'b1;
-      out1_active <= 1'b1;
       credit_seen[0] <= out0_credit & out0_active;
       credit_seen[1] <= out1_credit & out1_active;
       for (int c = 0; c < 2; c++) begin

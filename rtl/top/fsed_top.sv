@@ -97,6 +97,7 @@ module fsed_top
   logic [LANES-1:0] st_err_stream;
   logic [LANES-1:0] st_ecc_corr;
   logic [LANES-1:0] st_ecc_uncorr;
+  logic [LANES-1:0][LANE_CHAINS-1:0] lane_scan_in;
   logic [LANES-1:0][LANE_CHAINS-1:0] lane_scan_out;
 
   logic [1:0] request_valid;
@@ -123,6 +124,9 @@ module fsed_top
   );
 
   // lane reset, also the core state seen by the bridge
+  // It equals the active flags, which synthesis would otherwise merge into
+  // it, far from their pins.
+  (* keep *)
   always_ff @(posedge clk) begin
     lane_rst_n <= core_rst_n;
   end
@@ -306,7 +310,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[7:0]),
+    .scan_in(lane_scan_in[0]),
     .scan_out(lane_scan_out[0]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[0]),
@@ -338,7 +342,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[15:8]),
+    .scan_in(lane_scan_in[1]),
     .scan_out(lane_scan_out[1]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[1]),
@@ -370,7 +374,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[23:16]),
+    .scan_in(lane_scan_in[2]),
     .scan_out(lane_scan_out[2]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[2]),
@@ -402,7 +406,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[31:24]),
+    .scan_in(lane_scan_in[3]),
     .scan_out(lane_scan_out[3]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[3]),
@@ -434,7 +438,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[39:32]),
+    .scan_in(lane_scan_in[4]),
     .scan_out(lane_scan_out[4]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[4]),
@@ -466,7 +470,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[47:40]),
+    .scan_in(lane_scan_in[5]),
     .scan_out(lane_scan_out[5]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[5]),
@@ -498,7 +502,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[55:48]),
+    .scan_in(lane_scan_in[6]),
     .scan_out(lane_scan_out[6]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[6]),
@@ -530,7 +534,7 @@ module fsed_top
     .rst_n(lane_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[63:56]),
+    .scan_in(lane_scan_in[7]),
     .scan_out(lane_scan_out[7]),
     .bc_valid(bc_valid),
     .bc_sel(bc_sel[7]),
@@ -558,9 +562,12 @@ module fsed_top
   );
 
   // scan
-  // the top's own chains are stitched by the flow, and every output is gated so that it is constant in func
+  // The top's own chains are stitched by the flow. Every lane input and every
+  // output is gated by scan_en, so that the paths between the west pins and
+  // the far lanes are constant in func and timed only in shift.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      lane_scan_in[k] = {LANE_CHAINS{scan_en}} & scan_in[k*LANE_CHAINS +: LANE_CHAINS];
       scan_out[k*LANE_CHAINS +: LANE_CHAINS] = {LANE_CHAINS{scan_en}} & lane_scan_out[k];
     end
     scan_out[SCAN_CHAINS-1:LANES*LANE_CHAINS] = {TOP_CHAINS{scan_en}} & {TOP_CHAINS{1'b0}};

@@ -1,0 +1,2 @@
+source $::env(FSED_ROOT)/flow/common/scan.tcl
+scan_swap
