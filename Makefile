@@ -8,6 +8,7 @@ BENCH_JOBS ?= 3
 include flow/flow.mk
 include flow/fsed_top/top.mk
 include scripts/own_checks.mk
+include scripts/flat.mk
 
 # everything CI runs; the two benches run beside the flow, whose own make
 # steps must stay in order
@@ -54,7 +55,7 @@ signoff:
 	exit $$status
 
 # each runs, and the target fails if any failed
-OWN_CHECKS = lane-checks withdrawn top-bumps scan-shift four-state
+OWN_CHECKS = lane-checks withdrawn top-bumps top-targets scan-shift four-state flat-timing
 
 own-checks:
 	@status=0; \

@@ -1,3 +1,63 @@
+# lane clocks
+# The tree builder hangs two or four lanes on one buffer, whose wires then run
+# up to 200 um. Inside a lane the clock pin feeds two cells, so the common
+# point of the lane's own paths lay at that buffer and the long wire was
+# derated apart for launch and capture (about 12 ps of hold at FF in flat
+# timing). Each lane gets a twin of that buffer, fed from the same net and
+# placed by its clock pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set twins 0
+set drivers {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "fsed_lane"} {
+    continue
+  }
+  set pin [$lane findITerm clk]
+  set net [$pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
+    error "cts_post: [$lane getName]/clk is not driven by a tree buffer"
+  }
+  lappend drivers $driver
+  set source_net [[$driver findITerm A] getNet]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_[$lane getName]"]
+  [$twin findITerm A] connect $source_net
+  set lane_net [odb::dbNet_create $block "clknet_[$lane getName]"]
+  $lane_net setSigType CLOCK
+  [$twin findITerm Y] connect $lane_net
+  $pin disconnect
+  $pin connect $lane_net
+
+  # in the spine, just outside the lane's halo
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set box [$lane getBBox]
+  set width [[$twin getMaster] getWidth]
+  set height [[$twin getMaster] getHeight]
+  if {[$lane getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + round(2.5 * $dbu)}]
+  } else {
+    set y [expr {[$box yMin] - round(2.5 * $dbu) - $height}]
+  }
+  $twin setLocation [expr {$pin_x - $width / 2}] $y
+  $twin setPlacementStatus PLACED
+  incr twins
+}
+foreach driver [lsort -unique $drivers] {
+  set net [[$driver findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+utl::info FLW 940 "cts_post: $twins lane clock buffers placed by their pins"
+
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1
