@@ -29,6 +29,8 @@ top_place_1         placement          met (see)   n/a          n/a       n/a   
 top_place_2         clock tree         -0.1        n/a          n/a       n/a         n/a        n/a            lane views need the lane's clock tree
 top_place_3         global route       -104        -15,779      n/a       0           n/a        n/a            pins centred and interleaved by bit
 top_place_4         global route       -142.6      -700.3       -0.4      0           n/a        21,015         far-lane scan_in paths in func
+top_route_1         GDS, partial       -106.1      n/a          +0.7      0           0          n/a            registers of their own for the active
+                    sign-off                                                                                    flags, denser mesh, crossings listed
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

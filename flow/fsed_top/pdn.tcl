@@ -43,15 +43,20 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.512 -pitch $m6_pitch 
   -offset [pair_offset [expr {$spine_y0 + $m6_pitch / 2.0}] $core_y0 $m6_pitch 0.288 0.512]
 
 # straps over the lanes and the mesh
-# M7 alternates VDD and VSS evenly, starting a quarter pitch inside the
-# lanes' west edges, so that no strap overhangs a lane's edge.
-set m7_pitch $m5_pitch
-set m7_spacing [format "%.3f" [expr {$m7_pitch / 2.0 - 0.544}]]
+# M7 to M9 have 0.4 ohm a square, and each lane draws about 55 mA through the
+# M7 straps that cross its M6 pins. M7 pairs stand twenty to a lane pitch,
+# alternating VDD and VSS evenly from a quarter pitch inside the lanes' west
+# edges, so that no strap overhangs a lane's edge. The M8 and M9 mesh uses
+# the layers' widest wire (2 um) with a strap of each rail every 10 um, which
+# covers a fifth of the area for each rail.
+set m7_pitch [format "%.3f" [expr {$lane_pitch / 20.0}]]
+# a hair under half a pitch, since pdngen wants the pitch to exceed the pair
+set m7_spacing [format "%.3f" [expr {floor(($m7_pitch / 2.0 - 0.544) * 1000.0) / 1000.0 - 0.004}]]
 set m7_offset [expr {$lane_x0 + $m7_pitch / 4.0 - 0.272 - $core_x0}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
   -offset [format "%.3f" [expr {fmod($m7_offset, $m7_pitch)}]]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

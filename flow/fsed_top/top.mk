@@ -2,7 +2,7 @@
 # and lane file list they reuse. Each stage reruns when the content hash of
 # its inputs changes.
 
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-images top-bumps
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early top-images top-bumps
 
 TOP_DIR := build/fsed_top
 TOP_RESULTS := $(TOP_DIR)/results
@@ -13,6 +13,10 @@ TOP_THREADS ?= 6
 TOP_GRT_REPAIR ?= 1
 # worst setup slack at global route (ps) from which detailed routing may start
 TOP_ROUTE_FROM ?= -20
+# The repair at global route keeps a smaller hold margin than the tree's. At
+# 10 ps it stalled for an hour on a scan link it could not mend; the ECO after
+# detailed routing repairs hold against extracted parasitics.
+TOP_GRT_HOLD_MARGIN ?= 5
 LANE_STUB := $(TOP_DIR)/lane/fsed_lane_ports.sv
 TOP_VERILOG ?= $(filter-out rtl/common/sram_256x32.sv,$(sort $(wildcard rtl/common/*.sv))) \
                $(sort $(wildcard rtl/top/*.sv)) $(LANE_STUB)
@@ -74,8 +78,9 @@ define top_built_sdc
 	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_top.sdc; } > $(1)
 endef
 
-TOP_FLOW_FILES = flow/flow.mk flow/fsed_top/top.mk flow/fsed_top/config.mk build/kit/asap7.in flow/common/scan.tcl \
-  flow/fsed_top/final_report_pre.tcl
+# The ORFS command line stands in each stamp, so the settings passed to a
+# stage count as its inputs as well as these files.
+TOP_FLOW_FILES = flow/fsed_top/config.mk build/kit/asap7.in flow/common/scan.tcl flow/fsed_top/final_report_pre.tcl
 
 # figures of a stage: cells, threshold voltages and setup at SS; the congestion
 # map comes from the global route hook
@@ -90,7 +95,7 @@ endef
 
 $(TOP_STAMPS)/synth.in: FORCE build/kit/asap7.done $(LANE_STUB) $(TOP_LANE_LEF)
 	@$(STAMP) $@ $(TOP_VERILOG) constraints/fsed_top.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
-	  flow/fsed_top/report.tcl -- $(TOP_DONT_USE)
+	  flow/fsed_top/report.tcl -- $(TOP_ORFS)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.in $(if $(wildcard $(TOP_RESULTS)/1_synth.odb),,FORCE)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -103,7 +108,7 @@ top-synth: $(TOP_STAMPS)/synth.done
 $(TOP_STAMPS)/floorplan.in: FORCE $(TOP_STAMPS)/synth.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
 	  constraints/fsed_top.sdc flow/fsed_top/floorplan.tcl flow/fsed_top/pdn.tcl flow/fsed_top/floorplan_post.tcl \
-  -- $(TOP_DONT_USE)
+  -- $(TOP_ORFS)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.in $(if $(wildcard $(TOP_RESULTS)/2_floorplan.odb),,FORCE)
 	cp constraints/fsed_top.sdc $(TOP_RESULTS)/1_synth.sdc
@@ -116,7 +121,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 $(TOP_STAMPS)/place.in: FORCE $(TOP_STAMPS)/floorplan.done
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES) \
 	  $(TOP_LANE_VIEWS) flow/fsed_top/resize_pre.tcl flow/fsed_top/place_skip_io_post.tcl flow/fsed_top/report.tcl \
-  -- $(TOP_DONT_USE)
+  -- $(TOP_ORFS)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.in $(if $(wildcard $(TOP_RESULTS)/3_place.odb),,FORCE)
 	$(TOP_ORFS) do-place
@@ -128,7 +133,7 @@ top-place: $(TOP_STAMPS)/place.done
 $(TOP_STAMPS)/cts.in: FORCE $(TOP_STAMPS)/place.done
 	@$(STAMP) $@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_FILES) \
 	  $(TOP_LANE_VIEWS) constraints/fsed_top.sdc flow/fsed_top/cts_pre.tcl flow/fsed_top/cts_post.tcl \
-	  -- $(TOP_DONT_USE)
+	  -- $(TOP_ORFS_BUILT)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.in $(if $(wildcard $(TOP_RESULTS)/4_cts.odb),,FORCE)
 	cp constraints/fsed_top.sdc $(TOP_RESULTS)/3_place.sdc
@@ -141,10 +146,12 @@ top-cts: $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/grt.in: FORCE $(TOP_STAMPS)/cts.done
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_DONT_USE) $(TOP_GRT_REPAIR)
+	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_ORFS_BUILT) $(TOP_GRT_REPAIR) \
+	  $(TOP_GRT_HOLD_MARGIN)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.in $(if $(wildcard $(TOP_RESULTS)/5_1_grt.odb),,FORCE)
-	$(TOP_ORFS_BUILT) SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(TOP_GRT_REPAIR)),1,0) do-5_1_grt
+	$(TOP_ORFS_BUILT) SKIP_INCREMENTAL_REPAIR=$(if $(filter 0,$(TOP_GRT_REPAIR)),1,0) \
+	  HOLD_SLACK_MARGIN=$(TOP_GRT_HOLD_MARGIN) do-5_1_grt
 	$(call top_built_sdc,$(TOP_RESULTS)/5_1_grt.sdc)
 	$(call top_report,5_1_grt)
 	touch $@
@@ -155,20 +162,51 @@ top-grt: $(TOP_STAMPS)/grt.done
 # setup at the slow corner within 20 ps
 $(TOP_STAMPS)/route.in: FORCE $(TOP_STAMPS)/grt.done
 	@$(STAMP) $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
-	  scripts/check_global_route.py -- $(TOP_DONT_USE)
+	  scripts/check_global_route.py -- $(TOP_ORFS_BUILT) $(TOP_ROUTE_FROM)
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.in $(if $(wildcard $(TOP_RESULTS)/5_2_route.odb),,FORCE)
 	$(PYTHON_EXE) scripts/check_global_route.py $(TOP_DIR)/logs/5_1_grt.log $(TOP_DIR)/logs/5_1_grt.json $(TOP_ROUTE_FROM)
 	$(TOP_ORFS_BUILT) do-5_2_route
 	@echo "top-route: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt) violations left by detailed routing"
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb
 	touch $@
 
 top-route: $(TOP_STAMPS)/route.done
 
+# ECO on the routed top, as in the lane: slew, setup and hold repaired
+# against extracted parasitics at zero margin, then the touched nets routed
+# again. A clean database passes through unchanged.
+TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
+  ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
+TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
+
+$(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
+	@$(STAMP) $@ $(TOP_RESULTS)/5_2_drt.odb constraints/fsed_top.sdc build/kit/asap7.in $(TOP_LANE_VIEWS) \
+	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(TOP_ECO_ENV)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
+	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
+	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract.log 2>&1
+	$(TOP_ECO_ENV) ECO_INPUT=$(TOP_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
+	ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=constraints/fsed_top.sdc \
+	ECO_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
+	  $(TOP_ECO_OPENROAD) flow/common/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
+	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract_after.log 2>&1
+	$(TOP_ECO_ENV) REPORT_DB=$(TOP_RESULTS)/5_2_route.odb REPORT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+	REPORT_SDC=constraints/fsed_top.sdc \
+	  $(TOP_ECO_OPENROAD) flow/common/eco_report.tcl > $(TOP_DIR)/logs/5_4_eco_report.log 2>&1
+	@grep -E "^worst slack|^tns" $(TOP_DIR)/logs/5_4_eco_report.log
+	@echo "top-eco: $$(grep -c '^violation type' $(TOP_REPORTS)/5_4_eco_drc.rpt) violations left by detailed routing"
+	touch $@
+
+top-eco: $(TOP_STAMPS)/eco.done
+
 # fill, final report with extraction, and the GDS with the lanes' layout
-$(TOP_STAMPS)/final.in: FORCE $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.in: FORCE $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
-	  $(LANE_RESULTS)/6_final.gds -- $(TOP_DONT_USE)
+	  $(LANE_RESULTS)/6_final.gds -- $(TOP_ORFS_BUILT)
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.in $(if $(wildcard $(TOP_RESULTS)/6_final.gds),,FORCE)
 	$(TOP_ORFS_BUILT) do-5_3_fillcell do-5_route do-5_route.sdc
