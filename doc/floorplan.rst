@@ -215,13 +215,24 @@ top    M1, M2          rails along the rows of the spine and the margins
 top    M5              pairs 0.12 um wide at a tenth of the lane pitch (about 11.2 um),
                        one in the middle of each channel
 top    M6              three pairs in the spine, 0.288 um wide, away from the lanes' pins
-top    M7              pairs 0.544 um wide at a tenth of the lane pitch across the whole
-                       top, joined to the lanes' M6 pins and the top's M6 straps
-top    M8, M9          mesh of pairs 1.6 um wide at a 25 um pitch, fed at bump sites on a
-                       50 um pitch for each rail. M9 carries the top's supply pins.
+top    M7              pairs 0.544 um wide at a twentieth of the lane pitch (about 5.3 um)
+                       across the whole top, joined to the lanes' M6 pins and the top's
+                       M6 straps
+top    M8, M9          mesh of straps 2 um wide (the layers' widest), one of each rail
+                       every 10 um, fed at bump sites on a 50 um pitch for each rail. M9
+                       carries the top's supply pins.
 =====  ==============  ===================================================================
 
-A top of about 448 by 275 um has 9 x 5 = 45 bump sites for each rail.
+M7 to M9 have 0.4 ohm a square, so a strap of 1.6 um at a 25 um pitch
+covered 6% of the area for each rail and the top's drop read 5% to 7.6% in
+its first layout (``runs/top_route_1.rst``). The 2 um straps every 10 um cover
+a fifth.
+
+The top's 425.142 by 267.03 um die has 8 x 5 = 40 bump sites for each rail.
+A VDD site sits on every fifth VDD strap of M9 from the second, 25 um from
+the south edge and every 50 um above, and a VSS site on the VSS strap east of
+it, 25 um higher. Sign-off feeds each site at seven points along 15 um of its
+strap, the width of a bump's pad (``scripts/bump_sites.tcl``).
 
 Static IR drop
 --------------

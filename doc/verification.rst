@@ -127,14 +127,20 @@ scan shift                    Simulates the final netlist in ``shift`` with both
                               shifts a pattern through each chain (72 at the top, 8 in the lane) and
                               compares it at ``scan_out``. It reports each chain's length, which must
                               be at most 600 flip-flops.
-four-state reset              Icarus simulation of the netlist from an all-unknown state. After each
-                              reset alone and both together, at the minimum length, no control output
-                              (``in_ready``, ``in_active``, ``in_release``, ``outN_valid``,
-                              ``outN_last``, ``outN_err``, ``outN_tag``, ``outN_active``,
-                              ``apb_pready``, ``apb_pslverr``, ``irq``, ``scan_out``) may be unknown.
-flat timing                   OpenSTA on both levels' final netlists and parasitics together, in both
-                              modes, for the paths across the lane boundary and the lane clock's
-                              insertion delay.
+four-state reset              Icarus simulation from an all-unknown state. After each reset alone and
+                              both together, at the minimum length, no control output (``in_ready``,
+                              ``in_active``, ``in_release``, ``outN_valid``, ``outN_last``,
+                              ``outN_err``, ``outN_tag``, ``outN_active``, ``apb_pready``,
+                              ``apb_pslverr``, ``irq``, ``scan_out``) may be unknown. The lane runs on
+                              its RTL and its netlist. Icarus cannot elaborate the top's RTL (variable
+                              indices into packed arrays), so the top runs on its synthesized netlist.
+flat timing                   OpenSTA on both levels' final netlists with one flat SPEF, in which each
+                              lane's parasitics are joined to the top's at the lane pins, at every
+                              corner and mode. It compares each class of path (inside a lane, across
+                              the lane boundary, top only) with each level timed alone, and reports the
+                              clock arrival at the lanes' and the top's registers.
+bump sites                    The bump sites in the top's sign-off configuration are those that
+                              ``scripts/bump_sites.tcl`` finds on the top's M9 straps.
 withdrawn macro               No instance of ``fakeram_256x64`` in any netlist or GDS.
 SLVT share                    At most 25% of the cells of each level are SLVT.
 floorplan and scan targets    On the placed design and the flow's settings: lane utilization,

@@ -64,7 +64,8 @@ estimate at every value, so the estimate is to be corrected.
 The project needs the machine's tools where they are installed: `signoff`
 (the sign-off command, version 1.6d; only its SIGNOFF PASS is a sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
-Verilator 5, Python 3.11 with pytest, and for `make model` the Debian package
+Verilator 5, Icarus Verilog 13 (the four-state reset check), OpenSTA (`sta`,
+flat timing), Python 3.11 with pytest, and for `make model` the Debian package
 `rumur`. The ASAP7 platform is used through a run-time copy under `build/kit`
 from which the withdrawn `fakeram_256x64` is removed (`make kit`).
 
@@ -87,9 +88,11 @@ not proved). The bench's ten runs take about 20 s of simulation alone and
 
 | Target | What it does |
 |---|---|
+| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each, then `make own-checks` |
+| `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
-| `make lane-place`, `lane-cts`, `lane-route`, `lane-final` | lane flow stages; each reruns when its inputs' content changes |
-| `make top-lane-views`, `top-place`, `top-grt` | the lane's views, and top flow stages with them |
+| `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final` | top flow stages, on the lane's views |
 | `make docs` | docutils check of the chapters |
 
 `build/` holds every result. It may be a link to a cache folder; nothing in it
