@@ -88,7 +88,7 @@ if {$touched == 0} {
 # a file and the pin's name read from there.
 set attempts 0
 set route_log $::env(ECO_DRC).log
-while {[catch {tee -file $route_log {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 40 -verbose 1}} message]} {
+while {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 40 -verbose 1]} message]} {
   set source [open $route_log]
   set output [read $source]
   close $source

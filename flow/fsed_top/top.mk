@@ -179,7 +179,9 @@ top-route: $(TOP_STAMPS)/route.done
 
 # ECO on the routed top, as in the lane: slew, setup and hold repaired
 # against extracted parasitics at zero margin, then the touched nets routed
-# again. A clean database passes through unchanged.
+# again. A clean database passes through unchanged, and so does the routed
+# one when the ECO's route leaves markers (328 after 40 iterations on the
+# first top, with 718 nets routed again).
 TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
   ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
@@ -189,6 +191,7 @@ $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
 	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(TOP_ECO_ENV)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
+	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract.log 2>&1
 	$(TOP_ECO_ENV) ECO_INPUT=$(TOP_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
@@ -196,13 +199,17 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
 	ECO_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
 	  $(TOP_ECO_OPENROAD) flow/common/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
+	@markers=$$(grep -o 'Number of violations = [0-9]*' $(TOP_REPORTS)/5_4_eco_drc.rpt.log 2>/dev/null | tail -1 | grep -o '[0-9]*$$'); \
+	if [ -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log ] && [ "$$markers" != "0" ]; then \
+	  echo "top-eco: the ECO's route left $${markers:-an unknown number of} markers, so the routed database passes through unrepaired"; \
+	  cp $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_route.odb; \
+	fi
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract_after.log 2>&1
 	$(TOP_ECO_ENV) REPORT_DB=$(TOP_RESULTS)/5_2_route.odb REPORT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
 	REPORT_SDC=constraints/fsed_top.sdc \
 	  $(TOP_ECO_OPENROAD) flow/common/eco_report.tcl > $(TOP_DIR)/logs/5_4_eco_report.log 2>&1
 	@grep -E "^worst slack|^tns" $(TOP_DIR)/logs/5_4_eco_report.log
-	@echo "top-eco: $$(grep -c '^violation type' $(TOP_REPORTS)/5_4_eco_drc.rpt) violations left by detailed routing"
 	touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done
