@@ -51,12 +51,37 @@ foreach net [$block getNets] {
   }
 }
 
+# cells as routed, with their masters, so that legalisation moves only the
+# cells that the repair adds or resizes
+set placed_before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
 # repair with the extracted parasitics
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# Unchanged cells are locked during legalisation and placed again after it.
+# Left free, legalisation moved enough of their neighbours that the first
+# top ECO routed 718 nets again and left 328 markers.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 932 "eco: [llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of nets whose pins changed or moved are routed again
@@ -88,7 +113,9 @@ if {$touched == 0} {
 # a file and the pin's name read from there.
 set attempts 0
 set route_log $::env(ECO_DRC).log
-while {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 40 -verbose 1]} message]} {
+# the router's own default is 64 iterations
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 40}]
+while {[catch {tee -file $route_log [list detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $route_iterations -verbose 1]} message]} {
   set source [open $route_log]
   set output [read $source]
   close $source

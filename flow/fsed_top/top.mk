@@ -182,7 +182,7 @@ top-route: $(TOP_STAMPS)/route.done
 # again. A clean database passes through unchanged, and so does the routed
 # one when the ECO's route leaves markers (328 after 40 iterations on the
 # first top, with 718 nets routed again).
-TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
+TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) ECO_ROUTE_ITERATIONS=64 DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
   ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 
