@@ -9,7 +9,7 @@ TOP_RESULTS := $(TOP_DIR)/results
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
 # runs repeat exactly only at one thread count
-TOP_THREADS ?= 7
+TOP_THREADS ?= 12
 # 0 skips the timing repair after global routing, for runs that judge congestion only
 TOP_GRT_REPAIR ?= 1
 # worst setup slack at global route (ps) from which detailed routing may start
