@@ -182,15 +182,25 @@ top-route: $(TOP_STAMPS)/route.done
 # again. A clean database passes through unchanged, and so does the routed
 # one when the ECO's route leaves markers (328 after 40 iterations on the
 # first top, with 718 nets routed again).
+# TOP_ECO = 0 (the default until the ECO's route is mended) passes the
+# detailed-routed database through and only extracts and reports it. On the
+# second top the repair took setup from -85.4 to -39.5 ps, but it resized
+# 400 cells, 304 of them by threshold voltage alone, and every net of a
+# resized cell counts as touched: 700 nets were routed again, the router's
+# first iteration took 25 minutes and left 4,552 markers, and the run was
+# stopped. Nets of a cell whose footprint is unchanged keep their wires in
+# the mend that is planned.
+TOP_ECO ?= 0
 TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) ECO_ROUTE_ITERATIONS=64 DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
   ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 
 $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
 	@$(STAMP) $@ $(TOP_RESULTS)/5_2_drt.odb constraints/fsed_top.sdc build/kit/asap7.in $(TOP_LANE_VIEWS) \
-	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(TOP_ECO_ENV)
+	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(TOP_ECO_ENV) TOP_ECO=$(TOP_ECO)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
+ifeq ($(TOP_ECO),1)
 	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract.log 2>&1
@@ -204,6 +214,10 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
 	  echo "top-eco: the ECO's route left $${markers:-an unknown number of} markers, so the routed database passes through unrepaired"; \
 	  cp $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_route.odb; \
 	fi
+else
+	@echo "top-eco: off (TOP_ECO=0), so the detailed-routed database passes through unrepaired"
+	cp $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_route.odb
+endif
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract_after.log 2>&1
 	$(TOP_ECO_ENV) REPORT_DB=$(TOP_RESULTS)/5_2_route.odb REPORT_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
