@@ -31,6 +31,8 @@ top_place_3         global route       -104        -15,779      n/a       0     
 top_place_4         global route       -142.6      -700.3       -0.4      0           n/a        21,015         far-lane scan_in paths in func
 top_route_1         GDS, partial       -106.1      n/a          +0.7      0           0          n/a            registers of their own for the active
                     sign-off                                                                                    flags, denser mesh, crossings listed
+top_route_2         GDS, full          -85.4       -6,720       +5.2      0           0, pass    21,885         the lane's status lookup needs RTL work;
+                    sign-off                                                                                    ECO reroute off until it converges
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

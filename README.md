@@ -10,54 +10,88 @@ ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![Lane after placement](runs/lane_place_4.png)
+![Top after routing](runs/top_route_2.png)
 
-*The lane after placement and repair (`runs/lane_place_4.rst`): copy A
-macros on the west, copy B on the east, line buffers along the south pin
-edge. The top's congestion map after global routing is
-`runs/top_place_4.png`.*
+*The routed top (`runs/top_route_2.rst`): lanes 0 to 3 in the north row,
+4 to 7 mirrored in the south row, the top's logic in the spine between them
+and the clock channel between lanes 5 and 6. Colour is placement density.*
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and
-ordering models are complete at full size. The lane has been taken to GDS and
-through one whole `signoff run`, which failed on setup (-14.1 ps), slew and
-static drop, all listed in `signoff/pending`. The top has been taken through
-placement, clock tree and global routing with the lane's views; its detailed
-routing, GDS and sign-off are open. The project's own scripts for scan shift,
-four-state reset simulation and flat timing are not written yet. Figures
-below come from commit 0e9c887 and the run records named beside them.
+The RTL of both levels is frozen (chapter Architecture, section RTL freeze).
+The **lane is signed off**: `signoff run signoff/fsed_lane.toml` gives SIGNOFF
+PASS, on a rebuild from an empty build folder that repeated the run of
+`runs/lane_signoff_2.rst` exactly. The **top is not signed off**: the
+committed flow takes it to GDS with the lanes merged, and its whole
+`signoff run` leaves setup, slew, one clock pin's slew and static drop open;
+the project's flat timing fails too. Each is a row in `signoff/pending`
+(`runs/top_route_2.rst`). Both levels were built from an empty build folder
+by the committed targets, run in turn (`make lane-final lane-views`,
+`make top-final`, each level's `signoff run`, the own checks), not by one
+`make signoff`. All figures below come from commit d9d3056 and the runs named
+beside them.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained rate | at most 5.0 cycles a line | 4.504 | bench `+test=workload`, `make bench-top` |
-| Line latency, no contention | at most 43 cycles | 42 | bench `+test=latency` |
-| Lane setup at SS, placed | within 50 ps of 1000 ps | +66.4 ps WNS, 0 TNS | `runs/lane_place_4.rst` |
-| Lane setup at SS, routed and extracted | met | -14.1 ps, 13 endpoints | `runs/lane_signoff_1.rst` |
-| Lane hold at SS and FF, routed | met | +6.7 ps | `runs/lane_signoff_1.rst` |
-| Lane slew | Liberty limits | 79 pins over 320 ps at SS | `runs/lane_signoff_1.rst` |
-| Lane static IR drop | 0.4% | 0.430% VDD, 0.437% VSS | `runs/lane_signoff_1.rst` |
-| Lane routing, DRC, LVS | clean | clean (macros as black boxes) | `runs/lane_signoff_1.rst` |
-| Lane cells (estimate 20,000) | ceiling 40,000 | 12,321 at synthesis, 12,657 placed | `runs/lane_place_4.rst` |
-| Lane starting utilization | 56% | 56.00% | `runs/lane_place_4.rst` |
-| SLVT share, lane | at most 25% | 25.0% at synthesis, 17.5% placed | `runs/lane_place_4.rst` |
-| SLVT share, top | at most 25% | 0% | `runs/top_place_4.rst` |
-| Top cells (estimate 15,500) | ceiling 31,000 | 17,677 at synthesis, 20,465 placed | `runs/top_place_4.rst` |
-| Top setup at SS, global route | met | -142.6 ps on four `scan_in` paths | `runs/top_place_4.rst` |
-| Spine congestion | no overflow | 0 after 17 rounds | `runs/top_place_4.rst` |
-| Scan chains | at most 600 flops (540 planned) | 451 longest in the lane; top chains not stitched | `runs/lane_place_4.rst` |
-| Withdrawn macro | none in any netlist or GDS | none in the lane's netlist | `scripts/check_withdrawn.py` |
-| Top static IR drop | 1.6% | not measured | open |
+| Target (specification) | Limit | Lane | Top | Run |
+|---|---|---|---|---|
+| Sustained rate | at most 5.0 cycles a line | 4.504 (bench, whole design) | | `signoff run`, bench |
+| Line latency, no contention | at most 43 cycles | 42 (bench, whole design) | | `signoff run`, bench |
+| Setup at SS, routed and extracted | met | +5.3 ps | **-85.4 ps**, 177 endpoints; outputs -56.6 ps | `runs/top_route_2.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +5.2 ps | `runs/top_route_2.rst` |
+| Slew | Liberty limits | met | **124 pins over 320 ps at SS**, worst 683 ps | `runs/top_route_2.rst` |
+| Port buffers | a buffer at each port | met | **67 `scan_out` ports without one** | `runs/top_route_2.rst` |
+| Clock-pin slew | at most 60 ps | met, 34 ps at TT | **75.5 ps at one pin** (TT) | `runs/top_route_2.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **2.44% VDD, 2.41% VSS** | `runs/top_route_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_2.rst` |
+| Equivalence, gate-level simulation, RTL checks | pass | pass | pass | `signoff run` |
+| Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
+| Power (workload) | reported | 38.4 mW | 316.8 mW | `signoff run` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 21,885 routed | `runs/top_route_2.rst` |
+| Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
+| SLVT share | at most 25% | 14.0% | 0% | `make top-targets` |
+| Channels between lanes | at most 10 um | | 9.996 um widest | `make top-targets` |
+| Scan chains | at most 600 flops | 451 longest | 451 longest (416 of the top's own) | `make top-targets` |
+| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` |
+| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (synthesized netlist) | `make four-state` |
+| Flat timing across both levels | no miss, and agrees with each level's own | equal to the lane's own | **fails**: setup -81.4 ps and hold -5.8 ps (one endpoint) at SS, 24.5 and 21.1 ps worse than with the views | `make flat-timing` |
+| Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` |
 
-The outlines follow the netlists until RTL freeze, which has not been
-declared: the lane is 96.228 by 98.28 um and the top 425.142 by 267.03 um.
-The runs table is `runs/runs.rst`.
+Outlines at freeze: the lane 96.228 by 98.28 um (9,457.3 um2), the top
+425.142 by 267.03 um (113,525.7 um2). The runs table is `runs/runs.rst`.
+
+### Open
+
+- Top setup. The lane's status (`st_buf`) leaves the lane 416 ps after its
+  clock pin and is decoded against all 64 tags in the scoreboard, after up to
+  200 um of spine. The RTL change this calls for (a lookup by each entry's
+  own lane and buffer, or a register stage, which would take the latency to
+  the limit of 43) is not made. The output registers stand in the spine,
+  100 um from the north pins, with no rows between.
+- Top slew on the port wires and the unbuffered `scan_out` ports: the
+  stream and output pins join the spine over the lanes, and the only rows
+  near them are the clock channel's. A first try at rows in the north
+  channel stopped the detailed placer (DPL-0036).
+- Top static drop: 2.44% against 1.6% with the 2 um M8 and M9 mesh every
+  10 um and the 280 bump sites of the sign-off configuration.
+- The top's ECO after detailed routing is off (`TOP_ECO=0`): its repair
+  reached -39.5 ps, but rerouting the 700 nets it marked, most of them of
+  threshold-voltage swaps that move no pin, did not converge in 40 minutes.
+- `flow/fsed_lane/eco.tcl` and `eco_report.tcl` repeat most of
+  `flow/common/eco.tcl` and `eco_report.tcl`; the lane moves to the common
+  scripts at its next rebuild, which this freeze of its signed-off layout
+  has not called for.
+- The four-state reset check reads the top's synthesized netlist, since
+  Icarus does not parse the top's RTL; the lane's runs on its RTL and netlist.
+- The flow's own figure of setup at global route (-184.7 ps) and its report
+  script's (-70.5 ps) differ; sign-off's figure after routing is the one
+  quoted.
 
 `LINE_BUFFERS` is 4. By the specification's sizing rule it is the value
 nearest 20,000 lane cells among those whose workload run meets 5.0 cycles a
 line; all of 2, 3 and 4 met it (4.39, 4.48 and 4.50 cycles a line in the
 workload run, on the RTL of commit 1d5bbb6), and the lane is well under the
-estimate at every value, so the estimate is to be corrected.
+estimate at every value, so the estimate is to be corrected. The workload
+understates reorder stalls: at 2 buffers it gives 4.39 cycles a line, where
+the specification plans one line per 6 cycles under reorder stalls.
 
 ## Tools
 
