@@ -43,8 +43,8 @@ them were locked), but the threshold-voltage swaps still mark their nets.
 Sign-off
 --------
 
-``signoff run signoff/fsed_top.toml --record -j 11`` took 41 minutes, two
-thirds of it in drc. Its verdict was SIGNOFF FAIL, since the pending list
+``signoff run signoff/fsed_top.toml --record -j 11`` took 44 minutes, of
+which its drc ran 41 beside the other checks. Its verdict was SIGNOFF FAIL, since the pending list
 still held the rows of the first partial run: every check that failed did so
 on a row with nothing under it ("remove the row"), except the four below,
 which now form the whole list. The run recorded its figures in
