@@ -80,3 +80,8 @@ max = 5.0
 [[goal]]
 figure = "bench_latency_cycles"       # last input beat to first output beat, one line alone
 max = 43
+
+# outline at RTL freeze: eight frozen lanes, 10 um channels, the spine and the pin margins
+[[goal]]
+figure = "die_area_um2"
+max = 113526
