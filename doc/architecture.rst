@@ -206,9 +206,14 @@ At the exit of the input buffer a first beat is checked against the window and
 against its scoreboard entry. A line outside the window, or whose tag is still
 in use, is taken from the stream and dropped, ``STATUS.TAG_ERR`` is set, and
 the line does not enter its set's count, a lane or the scoreboard. A good line
-writes its scoreboard entry (lane, buffer, in use) and a map from lane and
-buffer back to the tag, which the ``st_done`` of that buffer uses to mark the
-entry done with its error flags.
+writes its scoreboard entry (lane, buffer, in use). Each entry in use compares
+its own lane and buffer with the ``st_done`` and ``st_buf`` of that lane, and a
+match marks it done with the lane's error flags. No two entries in use hold the
+same lane and buffer, because a buffer is reserved again only after the second
+read of its line, which follows the release that frees the entry. The lane's
+status arrives late from across the spine, so it meets only this two-bit
+compare and an or over the eight lanes (the RTL freeze section gives the run
+that called for it).
 
 The lane is the next one, in round-robin order from the last choice, that has a
 free ingress entry and an unreserved buffer. The choice is made a cycle ahead,
@@ -294,3 +299,11 @@ The RTL of both levels is frozen. The lane's outline is fixed at 96.228 by
 as derived in the chapter Floorplan. After freeze, an RTL change needs a
 reason from a report, a review or a failing test, and the commit that makes it
 gives that reason.
+
+One change was made after freeze, in the top only. The routed top missed setup
+by 85.4 ps at the slow corner on 177 endpoints (run record top routing 2), all
+of them on the path from a lane's ``st_buf`` through the dispatch's
+buffer-to-tag table and a compare with all 64 tags into the scoreboard's
+``done``, ``err_stream`` and ``err_ecc``. The table was removed, and each
+entry now matches its own lane and buffer, as described above. The latency
+stays at 42 cycles.

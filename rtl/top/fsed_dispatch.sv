@@ -8,7 +8,6 @@ module fsed_dispatch
   input  logic send_first,
   input  logic head_last,
   input  logic [255:0] head_data,
-  input  logic [5:0] head_tag,
   input  logic head_set,
   input  logic [6:0] head_len,
   input  logic head_err,
@@ -19,7 +18,6 @@ module fsed_dispatch
 
   input  logic [LANES-1:0] st_done,
   input  logic [LANES-1:0][BUF_BITS-1:0] st_buf,
-  output logic [LANES-1:0][5:0] done_tag,
 
   input  logic [LANES-1:0] rd_valid,
   input  logic [LANES-1:0] rd_beat,
@@ -43,7 +41,6 @@ module fsed_dispatch
   logic [LANES-1:0][B-1:0] reserved;
   logic [LANES-1:0][B-1:0] decoding;
   logic [LANES-1:0][B-1:0] buffer_set;
-  logic [LANES-1:0][B-1:0][5:0] buffer_tag;
   logic [LANES-1:0][1:0] occupancy;
   logic [2:0] last_lane;
   logic [2:0] current_lane;
@@ -180,16 +177,9 @@ module fsed_dispatch
     for (int k = 0; k < LANES; k++) begin
       for (int b = 0; b < B; b++) begin
         if (send_first && choice_lane == 3'(k) && choice_buf == BUF_BITS'(b)) begin
-          buffer_tag[k][b] <= head_tag;
           buffer_set[k][b] <= head_set;
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      done_tag[k] = buffer_tag[k][st_buf[k]];
     end
   end
 

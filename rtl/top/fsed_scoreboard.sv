@@ -15,7 +15,7 @@ module fsed_scoreboard
   output logic [5:0] release_ptr,
 
   input  logic [LANES-1:0] st_done,
-  input  logic [LANES-1:0][5:0] done_tag,
+  input  logic [LANES-1:0][BUF_BITS-1:0] st_buf,
   input  logic [LANES-1:0] st_err_ecc,
   input  logic [LANES-1:0] st_err_stream,
 
@@ -92,6 +92,11 @@ module fsed_scoreboard
   assign alloc_pending_tag = alloc_tag_q;
 
   // entries
+  // Each entry matches the status of its own lane and buffer. The lane's status
+  // arrives late from across the spine, so it only meets a two-bit compare and
+  // an or over the lanes, with the entry's registered lane and buffer as the
+  // select. Only one entry in use holds a given lane and buffer, since a buffer
+  // is reserved again only after its line's second read.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       alloc_hit[t] = alloc_valid & (alloc_tag_q == 6'(t));
@@ -99,10 +104,10 @@ module fsed_scoreboard
       stream_hit[t] = 1'b0;
       ecc_hit[t] = 1'b0;
       for (int k = 0; k < LANES; k++) begin
-        if (st_done[k] && done_tag[k] == 6'(t)) begin
+        if (in_use[t] && entry_lane[t] == 3'(k) && st_done[k] && st_buf[k] == entry_buf[t]) begin
           done_hit[t] = 1'b1;
-          stream_hit[t] = stream_hit[t] | st_err_stream[k];
-          ecc_hit[t] = ecc_hit[t] | st_err_ecc[k];
+          stream_hit[t] = st_err_stream[k];
+          ecc_hit[t] = st_err_ecc[k];
         end
       end
     end

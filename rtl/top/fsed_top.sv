@@ -92,7 +92,6 @@ module fsed_top
   logic [LANES-1:0][255:0] rd_data;
   logic [LANES-1:0] st_done;
   logic [LANES-1:0][BUF_BITS-1:0] st_buf;
-  logic [LANES-1:0][5:0] done_tag;
   logic [LANES-1:0] st_err_ecc;
   logic [LANES-1:0] st_err_stream;
   logic [LANES-1:0] st_ecc_corr;
@@ -169,7 +168,6 @@ module fsed_top
     .send_first(send_first),
     .head_last(head_last),
     .head_data(head_data),
-    .head_tag(head_tag),
     .head_set(head_set),
     .head_len(head_len),
     .head_err(head_err),
@@ -178,7 +176,6 @@ module fsed_top
     .alloc_buf(alloc_buf),
     .st_done(st_done),
     .st_buf(st_buf),
-    .done_tag(done_tag),
     .rd_valid(rd_valid),
     .rd_beat(rd_beat),
     .rd_buf(rd_buf),
@@ -208,7 +205,7 @@ module fsed_top
     .alloc_pending_tag(alloc_pending_tag),
     .release_ptr(release_ptr),
     .st_done(st_done),
-    .done_tag(done_tag),
+    .st_buf(st_buf),
     .st_err_ecc(st_err_ecc),
     .st_err_stream(st_err_stream),
     .out0_credit(out0_credit),
