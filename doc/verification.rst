@@ -48,10 +48,10 @@ gate simulation and mutants repeat them.
 =============================  ====================================================================================
 Run                            Stimulus and checks
 =============================  ====================================================================================
-``+test=workload +seed=1``     2,000 lines on both sets with random lengths, tags up to the window edge out of
-                               order, credits returned at once. Prints ``FIGURE cycles_per_line`` and the window
-                               of the measurement, which is the activity for power. Malformed streams, bit counts
-                               of 10 to 15 and ECC cases follow the measured window.
+``+test=workload +seed=1``     2,000 lines on both sets with random lengths, in the return order, held reads and
+                               credit gaps of the section Workload. Prints ``FIGURE cycles_per_line`` and the
+                               window of the measurement, which is the activity for power. Malformed streams, bit
+                               counts of 10 to 15 and ECC cases follow the measured window, with prompt credits.
 ``+test=latency +seed=2``      One line at a time, one and two beats, both sets. Prints ``FIGURE latency_cycles``,
                                the largest latency seen.
 ``+test=tables +seed=3``       Rewrites of the idle set during traffic, writes to the set in use, a write swept
@@ -81,6 +81,84 @@ reset. ``+test=reset_traffic`` also takes ``+verilator+rand+reset+2``.
 
 The two figures become ``bench_cycles_per_line`` and ``bench_latency_cycles``,
 whose bounds are the goals of the top's limits file.
+
+Workload
+--------
+
+The workload run measures the sustained rate. It sends 2,000 lines of both
+table sets and divides the cycles from the first line taken to the last beat
+out by 2,000. The lines come back in the order in which a DRAM scheduler
+returns reads rather than in tag order, and each output channel ends at a
+receiver that returns credits only as it drains. Every line is checked for
+data, order and status as in the other runs.
+
+========================  ==========================================================================
+Item                      Severity
+========================  ==========================================================================
+Order                     Each tag in the window is given a rank of its own sequence number plus a
+                          random 0 to 64, and the tag with the lowest rank is sent first. Tags
+                          therefore arrive out of order across the whole window at every
+                          ``LINE_BUFFERS``.
+Held reads                One read in every 32, at a place in each block of 32 drawn from the seed,
+                          comes back 104 cycles (X) after its tag enters the window as the sender
+                          sees ``in_release``, and is sent before any other read that is back.
+Receiver                  8 credits on each channel. The receiver drains one beat per cycle and
+                          returns a credit for each beat drained.
+Credit gaps               Each channel's receiver stops draining for 40 cycles. The next gap
+                          starts 128 to 384 cycles after the last one ends, drawn independently
+                          for each channel.
+========================  ==========================================================================
+
+The severity is set by the requirements, which give one line per 6 cycles at
+``LINE_BUFFERS`` = 2 under reorder stalls. The credit gaps add little to it.
+At the specification's rate a channel takes one beat every 5 cycles, so its 8
+credits last the 40 cycles of a gap, and runs with the gaps alone give the same
+figure as runs with prompt credits (4.40, 4.50 and 4.48 cycles a line at two,
+three and four buffers). The gaps cost time only in the burst of releases that
+follows a held read, where they add 0.07, 0.10 and 0.11 cycles a line.
+
+The held reads set the figure. The W - 1 tags ahead of a held read in the
+window (W = 8 x ``LINE_BUFFERS``) release in about 4.375 (W - 1) cycles at full
+decode rate, and the held line is released about 41 cycles after it is sent,
+which is the buffer hold time of the chapter Architecture, section Line
+buffers. The release pointer therefore waits at the held tag for about
+
+    S = X + 41 - 4.375 (8 x ``LINE_BUFFERS`` - 1)
+
+cycles, which is X - 25 at two buffers, X - 60 at three and X - 95 at four.
+These thresholds are within 4 cycles of the late releases that the chapter
+Architecture, section Line buffers, allows at full decode rate. A sweep of X
+from 40 to 120 cycles at two buffers, with the credit gaps in place, showed a
+loss of about 0.65 S cycles for each held read. The rate is then
+
+    cycles per line = c0 + 0.65 S / 32
+
+where c0 is the rate without held reads (4.40, 4.49 and 4.50 cycles at two,
+three and four buffers). One line per 6 cycles at two buffers needs 0.65 S =
+1.6 x 32 = 51 cycles, so S = 79 and X = 104.
+
+The figures below are for seed 1 and, for the spread, seeds 1 to 5. The runs
+at two and three buffers use copies of ``rtl/`` in which only ``LINE_BUFFERS``
+of ``fsed_pkg`` is changed. Each bench is built as the sign-off bench builds it
+(Verilator 5.046 with ``--timing``, the same model of ``fakeram7_256x32``, the
+RTL and ``tb/fsed_tb.sv``) and run from the project root with
+
+    bench +verilator+seed+1 +test=workload +seed=1 +period_ns=1
+
+==================  ==========  =========  ================  ============
+``LINE_BUFFERS``    ``WINDOW``  Derived    Measured, seed 1  Seeds 1 to 5
+==================  ==========  =========  ================  ============
+2                   16          6.01       5.987             5.95 to 6.04
+3                   24          5.39       5.271             5.13 to 5.27
+4 (the design)      32          4.69       4.775             4.68 to 4.78
+==================  ==========  =========  ================  ============
+
+At four buffers, the value in ``fsed_pkg``, the rate meets the specification's
+5.0 cycles a line. Three buffers miss it under this workload, so four is the
+only value of the three that the sizing rule of the chapter Architecture,
+section Line buffers, admits. The plusargs ``+hold_every``, ``+hold_cycles``,
+``+reorder``, ``+receiver_depth``, ``+gap_cycles`` and ``+gap_every`` change the
+items of the table above, for sweeps such as the one that gave the factor 0.65.
 
 Sign-off checks
 ---------------

@@ -61,6 +61,7 @@ module fsed_tb;
   localparam int CREDIT_HOLD = 1;
   localparam int CREDIT_RANDOM = 2;
   localparam int CREDIT_BUDGET = 3;
+  localparam int CREDIT_GAPS = 4;
 
   localparam real APB_PERIOD = 10.0;
   localparam real RESET_MIN = 40.0;
@@ -553,6 +554,24 @@ module fsed_tb;
   longint auto_key [64];
   bit auto_keyed [64];
 
+  // held reads of the workload
+  int hold_every = 0;
+  int hold_cycles = 0;
+  longint sender_edge = 0;
+  longint held_of [64];
+  longint held_since [64];
+
+  // one read in each block of hold_every, at a place drawn from the seed and the block
+  function automatic bit held_read(longint q);
+    logic [63:0] mix;
+    if (hold_every <= 0) return 1'b0;
+    mix = 64'(q / longint'(hold_every)) * 64'h9E3779B97F4A7C15 ^ 64'(seed) * 64'hD1B54A32D192ED03;
+    mix = mix ^ (mix >> 29);
+    mix = mix * 64'hBF58476D1CE4E5B9;
+    mix = mix ^ (mix >> 32);
+    return 64'(q % longint'(hold_every)) == mix % 64'(hold_every);
+  endfunction
+
   function automatic bit tag_in_window(logic [5:0] tag);
     return 6'(tag - rel_seen) < 6'(WINDOW) && WINDOW < 64;
   endfunction
@@ -589,6 +608,16 @@ module fsed_tb;
     for (q = rel_q; q < rel_q + WINDOW && q < auto_end; q++) begin
       t = int'(q % 64);
       if (tag_busy[t]) continue;
+      // a held read is back hold_cycles after its tag entered the window, and goes first
+      if (held_read(q)) begin
+        if (held_of[t] != q) begin
+          held_of[t] = q;
+          held_since[t] = sender_edge;
+        end
+        if (sender_edge < held_since[t] + longint'(hold_cycles)) continue;
+        best = q;
+        break;
+      end
       if (!auto_keyed[t] || tag_q[t] != q) begin
         auto_key[t] = q + longint'(auto_reorder > 0 ? random_range(0, auto_reorder) : 0);
         auto_keyed[t] = 1'b1;
@@ -679,6 +708,7 @@ module fsed_tb;
     for (int t = 0; t < 64; t++) begin
       tag_busy[t] = 1'b0;
       auto_keyed[t] = 1'b0;
+      held_of[t] = -1;
     end
     auto_end = auto_on ? longint'(auto_left) : 0;
     plan_q = auto_end;
@@ -691,6 +721,7 @@ module fsed_tb;
     logic [5:0] step;
     if (drove_valid && ready_seen) beat_taken(edge_next - 1);
     drove_valid = 1'b0;
+    sender_edge = edge_next;
 
     // in_release, and the tags that it passes
     if (in_active === 1'b1) begin
@@ -758,6 +789,11 @@ module fsed_tb;
   int credit_mode [2];
   int credit_pct [2];
   int credit_budget [2];
+  int receiver_depth [2];
+  int gap_every = 0;
+  int gap_cycles = 0;
+  int gap_left [2];
+  int gap_wait [2];
   int granted [2];
   int received [2];
   bit credit_wait_reset [2];
@@ -901,15 +937,34 @@ module fsed_tb;
     end
   endfunction
 
+  // receiver of the workload: drains a beat each cycle, except in gaps of gap_cycles
+  function automatic bit receiver_drains(int c);
+    if (gap_cycles <= 0) return 1'b1;
+    if (gap_left[c] > 0) begin
+      gap_left[c]--;
+      return 1'b0;
+    end
+    if (gap_wait[c] > 0) begin
+      gap_wait[c]--;
+      return 1'b1;
+    end
+    gap_left[c] = gap_cycles - 1;
+    gap_wait[c] = random_range(gap_every / 2, gap_every + gap_every / 2);
+    return 1'b0;
+  endfunction
+
   function automatic void credit_step();
     for (int c = 0; c < 2; c++) begin
       bit give;
+      bit drains;
       give = 1'b0;
+      drains = credit_mode[c] == CREDIT_GAPS && ch_active(c) === 1'b1 ? receiver_drains(c) : 1'b0;
       if (ch_active(c) === 1'b1 && granted[c] - received[c] < CREDIT_MAX && !credit_wait_reset[c]) begin
         case (credit_mode[c])
           CREDIT_PROMPT: give = 1'b1;
           CREDIT_RANDOM: give = random_pct(credit_pct[c]);
           CREDIT_BUDGET: give = credit_budget[c] > 0;
+          CREDIT_GAPS: give = drains && granted[c] - received[c] < receiver_depth[c];
           default: give = 1'b0;
         endcase
       end
@@ -1285,6 +1340,11 @@ module fsed_tb;
     credit_mode[c] = mode;
     if (mode == CREDIT_RANDOM) credit_pct[c] = value;
     if (mode == CREDIT_BUDGET) credit_budget[c] = value;
+    if (mode == CREDIT_GAPS) begin
+      receiver_depth[c] = value;
+      gap_left[c] = 0;
+      gap_wait[c] = random_range(0, gap_every);
+    end
   endfunction
 
   function automatic void start_auto(int count, bit set0, bit set1, int reorder, int idle_pct, int beat_gap_pct);
@@ -1433,6 +1493,7 @@ module fsed_tb;
   task automatic test_workload();
     int count;
     int reorder;
+    int depth;
     real per_line;
     count = 2000;
     void'($value$plusargs("lines=%d", count));
@@ -1443,11 +1504,30 @@ module fsed_tb;
     wait_cycles(10);
     first_accept_edge = -1;
     $display("FIGURE workload_start_ns %0d", $time);
-    reorder = 2 * WINDOW;
+
+    // severity
+    reorder = 64;
+    hold_every = 32;
+    hold_cycles = 104;
+    depth = 8;
+    gap_every = 256;
+    gap_cycles = 40;
     void'($value$plusargs("reorder=%d", reorder));
+    void'($value$plusargs("hold_every=%d", hold_every));
+    void'($value$plusargs("hold_cycles=%d", hold_cycles));
+    void'($value$plusargs("receiver_depth=%d", depth));
+    void'($value$plusargs("gap_every=%d", gap_every));
+    void'($value$plusargs("gap_cycles=%d", gap_cycles));
+    $display("workload: reorder %0d, one read in %0d held %0d cycles, %0d credits, gaps of %0d cycles every %0d",
+             reorder, hold_every, hold_cycles, depth, gap_cycles, gap_every);
+    set_credits(0, CREDIT_GAPS, depth);
+    set_credits(1, CREDIT_GAPS, depth);
     start_auto(count, 1'b1, 1'b1, reorder, 0, 0);
     wait_drain(count * 20, "workload");
     $display("FIGURE workload_end_ns %0d", $time);
+    hold_every = 0;
+    set_credits(0, CREDIT_PROMPT, 0);
+    set_credits(1, CREDIT_PROMPT, 0);
     per_line = real'(last_out_edge - first_accept_edge) / real'(count);
     $display("workload: %0d lines from cycle %0d to %0d", count, first_accept_edge, last_out_edge);
     $display("FIGURE cycles_per_line %0.3f", per_line);
@@ -2675,6 +2755,9 @@ module fsed_tb;
       credit_mode[c] = CREDIT_PROMPT;
       credit_pct[c] = 100;
       credit_budget[c] = 0;
+      receiver_depth[c] = CREDIT_MAX;
+      gap_left[c] = 0;
+      gap_wait[c] = 0;
       credit_wait_reset[c] = 1'b0;
       granted[c] = 0;
       received[c] = 0;
@@ -2687,6 +2770,7 @@ module fsed_tb;
       tag_busy[t] = 1'b0;
       auto_keyed[t] = 1'b0;
       tag_q[t] = 0;
+      held_of[t] = -1;
     end
     for (int s = 0; s < 2; s++) begin
       for (int u = 0; u < ENTRIES; u++) begin
