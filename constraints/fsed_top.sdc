@@ -18,6 +18,10 @@ create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk apb_clk}]
 
+# The specification's clock-pin slew holds at the typical corner. The trees
+# are built to it at the slow corner, so that it holds at every corner.
+set_max_transition 60 -clock_path [get_clocks {core_clk apb_clk}]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

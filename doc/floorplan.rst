@@ -127,9 +127,14 @@ the spine. Neighbouring lanes are 9.99 um (185 sites) apart, within the
 specification's 10 um. These channels are plain and hold no cells, except the
 one between lanes 5 and 6, where the clock enters and only its repeaters may
 stand. The spine is 60.21 um (223 rows) tall. A margin of 5.13 um (19 rows)
-along the outline holds the pins' wires and no rows, so the port buffers
-stand in the spine. With a lane die
-of width W and height H the outline is
+lies along the outline. The core is the whole die, and the north and south
+margins hold rows, where each output's last register with its inverter and
+buffer, and each input's buffer, stand by their pins. The north margin has 19
+rows and the south margin 18, because the row on the die's south edge would
+have its outer rail half outside the die, where the grid can place no via. The
+spine's rows keep 2 um from the lanes' pin edges for the wires into the pins,
+while the margins' rows meet the lanes' outer edges, which have no pins. With
+a lane die of width W and height H the outline is
 
 - width: 4 W + 3 x 9.99 + 2 x 5.13 um,
 - height: 2 H + 60.21 + 2 x 5.13 um.
@@ -189,14 +194,18 @@ APB, ``irq``, scan and ``test_mode``        west    231    spine edge, from its 
 **total**                                           1,047
 ==========================================  ======  =====  =========================================  =====
 
-The stream pins stand three M7 tracks apart at x = 180 to 235 um, and the
-output pins at 156 to 258 um, with bit ``k`` of ``out0_data`` and
+The stream pins stand three M7 tracks apart at x = 180 to 267 um, and the
+output pins at 156 to 320 um, with bit ``k`` of ``out0_data`` and
 ``out1_data`` side by side. Both groups are centred between the pin rows of
-the lanes beside them, because the global router takes the lanes as blocked
-up to M7 and brings every bus to its pins through the middle channels. The
-plan's routes straight over lanes 1, 2, 5 and 6 on M7 are therefore not used
-(``runs/top_place_3.rst``). The west pins stand four M4 tracks (0.192 um)
-apart and take 44.4 um of the spine's 60.21 um edge.
+the lanes beside them and skip the M7 supply straps, which cross the margins
+to the die's edge. The buses run from the spine to their pins straight over
+lanes 1, 2, 5 and 6 on M7, which the lane's abstract leaves free. This
+OpenROAD's global router takes the whole area of a BLOCK master as blocked up
+to the top routing layer, so for global routing only the lane master is given
+the class RING, whose obstructions (M1 to M6) and pins are read as drawn, and
+its class is restored before the database is written (run record top placement
+5). The west pins stand four M4 tracks (0.192 um) apart and take 44.4 um of
+the spine's 60.21 um edge.
 
 Power grid
 ----------
@@ -212,27 +221,60 @@ lane   M5              vertical straps in VDD and VSS pairs, 0.12 um wide at a 5
 lane   M6              horizontal straps in pairs, 0.288 um wide at a 5.4 um pitch. They
                        are the lane's supply pins.
 top    M1, M2          rails along the rows of the spine and the margins
-top    M5              pairs 0.12 um wide at a tenth of the lane pitch (about 11.2 um),
+top    M5              pairs 0.12 um wide at a tenth of the lane pitch (about 10.6 um),
                        one in the middle of each channel
-top    M6              three pairs in the spine, 0.288 um wide, away from the lanes' pins
-top    M7              pairs 0.544 um wide at a twentieth of the lane pitch (about 5.3 um)
-                       across the whole top, joined to the lanes' M6 pins and the top's
-                       M6 straps
-top    M8, M9          mesh of straps 2 um wide (the layers' widest), one of each rail
-                       every 10 um, fed at bump sites on a 50 um pitch for each rail. M9
-                       carries the top's supply pins.
+top    M6              three pairs in the spine, 0.288 um wide, away from the lanes' pins,
+                       and one pair along the middle of the north and of the south margin
+top    M7              pairs of straps 0.544 um wide and 0.072 um apart, VSS to the west
+                       of VDD, twenty to a lane pitch (about 5.31 um). One pair is
+                       centred on each lane's centre line. They cross the whole top and
+                       are joined to the lanes' M6 pins and the top's M6 straps.
+top    M8, M9          straps 2 um wide (the layers' widest) and 1 um apart, alternating
+                       VDD and VSS, so that each rail has a strap every 6 um. M8 runs
+                       east to west, M9 south to north. M9 carries the top's supply pins.
 =====  ==============  ===================================================================
 
-M7 to M9 have 0.4 ohm a square, so a strap of 1.6 um at a 25 um pitch
-covered 6% of the area for each rail and the top's drop read 5% to 7.6% in
-its first layout (``runs/top_route_1.rst``). The 2 um straps every 10 um cover
-a fifth.
+The cuts between M6 and M7 stand 0.078 um apart, which keeps the 45 nm cut
+spacing, so a lane pin crossing holds 28 cuts (0.29 ohm). Those between M8 and
+M9 stand 0.114 um apart. Around each lane the top's grid keeps 2 um from the
+pin edge and reaches the outer edge, since the margin rows next to that edge
+would otherwise have no M5 strap above them.
 
-The top's 425.142 by 267.03 um die has 8 x 5 = 40 bump sites for each rail.
-A VDD site sits on every fifth VDD strap of M9 from the second, 25 um from
-the south edge and every 50 um above, and a VSS site on the VSS strap east of
-it, 25 um higher. Sign-off feeds each site at seven points along 15 um of its
-strap, the width of a bump's pad (``scripts/bump_sites.tcl``).
+The drop analysis takes each lane as one load, its whole current (54.8 mA)
+joined to the middle of each of its 18 M6 pins of a rail, since the lane's
+abstract shows the pins and not the grid below them. Every lane pin thus
+carries about 3 mA to its middle. With the M7 rails alternating every
+2.65 um, the nearest VDD strap crossed the pins 1.94 um from their middle,
+and that M6 length (1.32 ohm a um) and the six-cut V6 arrays took 8.5 mV, half
+of the top's drop. The pair on the centre line brings both rails within
+0.31 um of the middle.
+
+Bumps
+-----
+
+The block is fed through bump pads, 20 um square, on the pad layer above M9.
+The pads stand on a grid of columns and rows, with VDD and VSS alternating
+along every row and every column:
+
+- columns on the centre line of each lane and midway between neighbouring
+  lanes, seven in all, 53.1 um (half the lane pitch) apart;
+- rows 26.4 um apart, a sixth of the distance between the centre lines of the
+  north and the south lane row, placed symmetric about each lane row's centre
+  line, ten in all from y = 14.6 to 252.4 um.
+
+Each rail thus has a pad every 52.8 um up a column, shifted by half that in
+the next column, 35 pads in all. Every lane column holds two pads of each
+rail, and those of one rail mirror those of the other about the lane's
+centre, so both rails reach the lane alike. The pads of the outer columns
+and rows lie within the die.
+
+A pad covers three or four M9 straps of its own net and as many of the other.
+Its V9 vias land only on straps of its own net. Sign-off feeds each rail at
+every part of its pads that lies on one of its straps, at points 2 um apart
+along the strap's centre line, so that the points tile the overlap
+(``scripts/bump_sites.tcl``, which ``make top-bumps`` compares with the
+configuration). On the present floorplan that gives 1,250 points for VDD and
+1,200 for VSS.
 
 Static IR drop
 --------------
@@ -258,9 +300,47 @@ macro power                1.5 mW      12 mW       96 mW
 macro current at 0.70 V    2.14 mA     17.1 mA     137 mA
 =========================  ==========  ==========  ==========
 
-The lane's drop is measured from its M6 pins and the top's from the bump sites
-to the lanes' pins. At the top the macros alone draw about 3.0 mA per bump site
-and rail.
+The lane's drop is measured from its M6 pins, and the top's from the bump pads
+to the lanes' pins and the top's own cells. Each lane draws its own run's
+power (38.4 mW, 54.8 mA) at its pins, as described under Power grid, and the
+macros alone draw about 3.9 mA per pad and rail.
+
+The top's drop is estimated with OpenROAD's static analysis
+(``analyze_power_grid``) on copies of the routed top of
+``runs/top_route_2.rst``, with the grid rebuilt and each instance at its power
+in the workload run. With 0.401 ohm a square on M7 to M9, the value that
+sign-off takes, the analysis gives sign-off's figures for that layout (2.44%
+on VDD and 2.41% on VSS) within 0.01 mV. With the flow's own values for M8 and
+M9 (0.336 and 0.356 ohm a square) it reads 2.28% and 2.24%. The table splits
+the drop at the worst lane by layer, each branch weighted by its share of a
+unit current from the pads to that lane (sign-off's resistances, in mV).
+
+==========================  ==========  ==========  ==========  ==========
+Part                        Before,     Before,     After,      After,
+                            VDD         VSS         VDD         VSS
+                            (lane 0)    (lane 4)    (lane 1)    (lane 3)
+==========================  ==========  ==========  ==========  ==========
+M8 and M9 mesh, V8          7.20        8.25        0.68        0.98
+V7                          0.20        0.23        0.21        0.26
+M7 straps                   1.09        1.48        0.63        0.64
+V6                          1.06        1.35        0.66        0.60
+lane pins (M6)              7.49        5.57        1.77        1.71
+**total**                   **17.06**   **16.89**   **3.96**    **4.19**
+share of the supply         2.44%       2.41%       0.57%       0.60%
+==========================  ==========  ==========  ==========  ==========
+
+Before is the grid of ``runs/top_route_2.rst`` fed at its 40 sites a rail
+(a 2 um mesh every 10 um a rail, M7 rails alternating every 2.65 um, six-cut
+V6 arrays), after is the grid and bump plan above. With them the worst point
+of each rail is one of the top's own cells, a clock buffer at the spine's
+south edge: 1.12% on VDD and 1.07% on VSS (1.11% and 1.06% with the flow's
+resistances). Of its 7.8 mV, 7.1 mV accrue below M6, in the spine's rails,
+via stacks and M5 straps (3.8 mV in M5), between the cell and the nearest M6
+pair. On the floorplan with
+rows in the margins, placed and before the clock tree, the analysis reads
+0.70% and 0.64%. These figures are estimates until a rebuilt top is signed
+off. The lanes' own 0.35% adds to their 0.6%, and nothing adds to the top's
+own cells.
 
 Clock
 -----

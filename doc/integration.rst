@@ -100,11 +100,33 @@ low.
 Power and layers
 ----------------
 
-The block has one supply, VDD and VSS, on its M9 straps. It is fed at bump
-sites on a 50 um pitch for each rail. The static drop inside the block is
-budgeted at 2% of the supply per rail, and the chip's drop up to the block's
-pins adds to it. The block uses all layers up to M9, and no chip signal is
-routed over it.
+The block has one supply, VDD and VSS, on its M9 straps, which run south to
+north, 2 um wide and 1 um apart, with the rails alternating. The static drop
+inside the block is budgeted at 2% of the supply per rail, and the chip's drop
+up to the bump pads adds to it. The block uses all layers up to M9, and no
+chip signal is routed over it.
+
+The block is fed through 70 bump pads on the pad layer, 35 for each rail,
+placed as in the chapter Floorplan, section Bumps. The chip's bump layer must
+hold them as given there:
+
+==================  ===========================================================
+Item                Value
+==================  ===========================================================
+pad                 20 by 20 um
+columns (x)         the centre line of each lane (x = 53.25, 159.43, 265.65,
+                    371.87 um) and midway between neighbouring lanes (106.34,
+                    212.54, 318.76 um)
+rows (y)            14.65 um and every 26.415 um above it, up to 252.38 um
+rails               VDD where the column's and the row's indices, counted
+                    from 0 at x = 53.25 and y = 14.65 um, add up to an even
+                    number, VSS where they add up to an odd one
+straps under a pad  three or four M9 straps of each net. V9 vias join the pad
+                    only to those of its own net.
+==================  ===========================================================
+
+The block's drop figures hold only with pads of this size at these places.
+M9 has 0.4 ohm a square, so the drop rises quickly with fewer or smaller pads.
 
 Hand-off views
 --------------

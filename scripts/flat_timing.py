@@ -17,6 +17,7 @@ UNITS = {"S": 1.0, "MS": 1e-3, "US": 1e-6, "NS": 1e-9, "PS": 1e-12, "FS": 1e-15,
          "OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}
 CLASSES = (("lane", "inside a lane"), ("lane_in", "top to lane"), ("lane_out", "lane to top"),
            ("top", "top only"))
+EDGE_CLASSES = ("lane_in", "lane_out")
 
 
 def fail(message):
@@ -182,6 +183,21 @@ def stitch(top_path, lane_path, output, port_output):
     return stitched, alone
 
 
+def view_insertion(path):
+    with open(path) as source:
+        text = source.read()
+    start = re.search(r'pin\("?clk"?\)', text)
+    if not start:
+        return None
+    values = []
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        match = re.search(kind + r'.*?cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)', text[start.start():], re.S)
+        if not match:
+            return None
+        values.append(float(match.group(1)))
+    return sum(values) / 2
+
+
 def up_to_date(output, inputs):
     if not os.path.exists(output):
         return False
@@ -190,12 +206,34 @@ def up_to_date(output, inputs):
 
 # sessions
 
-def run_session(options, view, corner, mode, threads):
+def references_of(report):
+    found = {}
+    if os.path.exists(report):
+        with open(report) as source:
+            for line in source:
+                fields = line.split()
+                if fields and fields[0] == "reference":
+                    found[fields[4]] = fields[5]
+    return found
+
+
+def run_session(options, view, corner, mode, threads, own_job=None):
     name = f"{view}_{corner}_{mode}"
     report = os.path.join(options.out, f"{name}.txt")
     log = os.path.join(options.out, f"{name}.log")
     if os.path.exists(report):
         os.remove(report)
+
+    # the flat session counts port budgets from the top's own reference registers
+    reference = ""
+    if own_job is not None:
+        own_name, own_status, _, own_report, _ = own_job.result()
+        found = references_of(own_report) if own_status == "ok" else {}
+        if not found:
+            with open(log, "w") as sink:
+                sink.write(f"flat_timing: {own_name} gave no port budget reference\n")
+            return name, f"not run, {own_name} gave no port budget reference", 0.0, report, log
+        reference = " ".join(f"{{{clock}}} {{{pin}}}" for clock, pin in sorted(found.items()))
     env = dict(os.environ)
     env.update({
         "FLAT_VIEW": view, "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_KIT": options.kit,
@@ -204,6 +242,7 @@ def run_session(options, view, corner, mode, threads):
         "FLAT_LANE_SPEF": options.lane_spef, "FLAT_LANE_SDC": options.lane_sdc,
         "FLAT_LANE_VIEWS": options.lane_views, "FLAT_REPORT": report,
         "FLAT_SPEF": options.flat_spef if view == "flat" else "",
+        "FLAT_REFERENCE": reference,
     })
     command = [options.sta, "-no_init", "-exit", "-threads", str(threads), options.script]
     started = time.time()
@@ -235,6 +274,8 @@ def parse(report, log):
                     arrivals[fields[4]] = (float(fields[5]), int(fields[6]))
                 elif fields[0] == "reference":
                     arrivals[f"reference {fields[4]}"] = fields[5]
+                elif fields[0] == "mean_reference":
+                    arrivals[f"mean_reference {fields[4]}"] = fields[5]
                 elif fields[0] == "unclocked":
                     unclocked = int(fields[4])
                 elif fields[0] == "done":
@@ -282,6 +323,10 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--spef-by-path", action="store_true",
                         help="read the lane's SPEF with read_spef -path for each lane instead of stitching")
+    parser.add_argument("--tolerance", type=float, default=5.0,
+                        help="ps by which a class inside one level may differ from that level's own WNS")
+    parser.add_argument("--edge-tolerance", type=float, default=10.0,
+                        help="ps by which a class across a lane's edge may differ from the top's own WNS")
     options = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
 
@@ -310,16 +355,21 @@ def main():
             print(f"flat_timing: stitched {stitched} lane port nets into the top's nets, "
                   f"{alone} left apart, in {time.time() - started:.0f} s")
 
-    # the flat sessions are the longest, so they start first
-    sessions = [(view, corner, mode) for view in ("flat", "top", "lane")
-                for corner in options.corners for mode in options.modes]
+    # Each flat session waits for the top's own session of its corner and
+    # mode, which is submitted ahead of it and so has always started.
     threads = max(1, options.threads // max(1, options.sessions))
     results = {}
     problems = []
     started = time.time()
     with ThreadPoolExecutor(max_workers=max(1, options.sessions)) as pool:
-        jobs = [pool.submit(run_session, options, view, corner, mode, threads)
-                for view, corner, mode in sessions]
+        jobs = []
+        for corner in options.corners:
+            for mode in options.modes:
+                own_job = pool.submit(run_session, options, "top", corner, mode, threads)
+                jobs.append(own_job)
+                jobs.append(pool.submit(run_session, options, "flat", corner, mode, threads, own_job))
+        jobs += [pool.submit(run_session, options, "lane", corner, mode, threads)
+                 for corner in options.corners for mode in options.modes]
         for job in jobs:
             name, status, seconds, report, log = job.result()
             done, slacks, arrivals, unclocked, partial = parse(report, log)
@@ -334,15 +384,16 @@ def main():
             if partial:
                 problems.append(f"session {name} has {partial} partially annotated nets ({log})")
             results[name] = (slacks, arrivals)
-    print(f"flat_timing: {len(sessions)} sessions in {time.time() - started:.0f} s")
+    print(f"flat_timing: {len(jobs)} sessions in {time.time() - started:.0f} s")
 
     # slack table
     header = (f"{'corner':8} {'mode':6} {'check':6} {'paths':14} {'flat WNS':>10} {'TNS':>10} {'fail/ends':>10}"
-              f"   {'own WNS':>10} {'TNS':>10} {'fail/ends':>10}   {'delta':>7}  own level")
+              f"   {'own WNS':>10} {'TNS':>10} {'fail/ends':>10}   {'delta':>7} {'agrees':>9}  own level")
     print()
     print(header)
     print("-" * len(header))
     failures = []
+    disagreements = []
     for corner in options.corners:
         for mode in options.modes:
             flat = results.get(f"flat_{corner}_{mode}")
@@ -365,20 +416,35 @@ def main():
                         own_item = top and combine(top[0], check, [group])
                         own_label = "top with lane views"
                     delta = (f"{flat_item[0] - own_item[0]:7.1f}" if flat_item and own_item else f"{'':7}")
+                    agreement = ""
+                    if own_label:
+                        limit = options.edge_tolerance if group in EDGE_CLASSES else options.tolerance
+                        if not flat_item or not own_item:
+                            agreement = "no paths"
+                            disagreements.append(f"{check} {corner} {mode} {label}: paths in only one of "
+                                                 f"flat timing and the {own_label}")
+                        elif abs(flat_item[0] - own_item[0]) <= limit:
+                            agreement = f"{'within':>6} {limit:<2.0f}"
+                        else:
+                            agreement = f"{'OUT':>6} {limit:<2.0f}"
+                            disagreements.append(f"{check} {corner} {mode} {label}: flat {flat_item[0]:.1f} ps, "
+                                                 f"{own_label} {own_item[0]:.1f} ps, {flat_item[0] - own_item[0]:+.1f} ps "
+                                                 f"against a tolerance of {limit:.0f} ps")
                     print(f"{corner:8} {mode:6} {check:6} {label:14} {figure(flat_item)}   "
-                          f"{figure(own_item)}   {delta}  {own_label}")
+                          f"{figure(own_item)}   {delta} {agreement:>9}  {own_label}")
                     if flat_item and flat_item[0] < 0:
                         failures.append(f"{check} {corner} {mode} {label} {flat_item[0]:.1f} ps "
                                         f"({flat_item[2]} endpoints, TNS {flat_item[1]:.1f} ps)")
                 if lane:
                     for group, label in (("lane_in", "lane inputs"), ("lane_out", "lane outputs")):
                         print(f"{corner:8} {mode:6} {check:6} {label:14} {'':30}   "
-                              f"{figure(combine(lane[0], check, [group]))}   {'':7}  lane alone, port budgets")
+                              f"{figure(combine(lane[0], check, [group]))}   {'':7} {'':9}  lane alone, port budgets")
             print()
 
     # clock arrival
     print(f"{'corner':8} {'mode':6} {'top regs':>9} {'lane regs':>10} {'lane-top':>9} {'lanes min':>10} "
-          f"{'lanes max':>10} {'lane pin':>9} {'pin, views':>11} {'insertion':>10} {'planned pin':>12}")
+          f"{'lanes max':>10} {'lane pin':>9} {'pin, views':>11} {'insertion':>10} {'in view':>8} "
+          f"{'planned pin':>12}")
     for corner in options.corners:
         for mode in options.modes:
             flat = results.get(f"flat_{corner}_{mode}")
@@ -394,18 +460,21 @@ def main():
             pins = [arrivals[f"u_lane{k}_pin"][0] for k in range(LANES) if f"u_lane{k}_pin" in arrivals]
             view_pins = [top[1][f"u_lane{k}_pin"][0] for k in range(LANES)
                          if top and f"u_lane{k}_pin" in top[1]]
-            insertion = lane[1]["lane"][0] if lane and "lane" in lane[1] else None
-            planned = top[1]["top"][0] - insertion if top and "top" in top[1] and insertion is not None else None
+            pin_mean = sum(pins) / len(pins) if pins else None
+            insertion = lane_mean - pin_mean if pin_mean is not None else None
+            in_view = view_insertion(os.path.join(options.lane_views, f"fsed_lane_{corner}.lib"))
+            planned = top[1]["top"][0] - in_view if top and "top" in top[1] and in_view is not None else None
 
             def number(value, width):
                 return f"{value:{width}.1f}" if value is not None else f"{'-':>{width}}"
             print(f"{corner:8} {mode:6} {top_mean:9.1f} {lane_mean:10.1f} {lane_mean - top_mean:9.1f} "
                   f"{min(lane_means):10.1f} {max(lane_means):10.1f} "
-                  f"{number(sum(pins) / len(pins) if pins else None, 9)} "
+                  f"{number(pin_mean, 9)} "
                   f"{number(sum(view_pins) / len(view_pins) if view_pins else None, 11)} "
-                  f"{number(insertion, 10)} {number(planned, 12)}")
+                  f"{number(insertion, 10)} {number(in_view, 8)} {number(planned, 12)}")
     print("(ps; mean of the early and late arrival at the flip-flops' clock pins; lane pin from the flat and the "
-          "views' sessions; planned pin = top registers minus the lane's own insertion delay)")
+          "views' sessions; insertion from the lane pin to the lane's registers, flat and in the lane's view; "
+          "planned pin = top registers minus the view's insertion)")
     for corner in options.corners:
         flat = results.get(f"flat_{corner}_{options.modes[0]}")
         if flat:
@@ -417,21 +486,29 @@ def main():
         if view != "lane" and mode == options.modes[0]:
             for key, pin in sorted(results[name][1].items()):
                 if key.startswith("reference"):
-                    print(f"flat_timing: port budgets of {key.split()[1]} in {view} {corner} {mode} "
-                          f"count from {pin}")
+                    clock = key.split()[1]
+                    mean = results[name][1].get(f"mean_reference {clock}")
+                    aside = f" (the mean over its own registers gives {mean})" if mean and mean != pin else ""
+                    print(f"flat_timing: port budgets of {clock} in {view} {corner} {mode} count from {pin}{aside}")
     print()
 
     for problem in problems:
         print(f"flat_timing: {problem}")
     for failure in failures:
         print(f"flat_timing: negative slack, {failure}")
-    if problems or failures:
+    for disagreement in disagreements:
+        print(f"flat_timing: disagrees with the own level, {disagreement}")
+    print(f"flat_timing: agreement with each level's own WNS is required within {options.tolerance:.0f} ps "
+          f"inside a level and {options.edge_tolerance:.0f} ps across a lane's edge")
+    if problems or failures or disagreements:
         reasons = []
         if problems:
             reasons.append(f"{len(problems)} sessions or inputs not usable")
         if failures:
             worst = min(failures, key=lambda text: float(re.search(r"(-?\d+\.\d) ps", text).group(1)))
             reasons.append(f"{len(failures)} negative flat slacks, worst {worst}")
+        if disagreements:
+            reasons.append(f"{len(disagreements)} classes outside the tolerance of the own level's timing")
         fail(", ".join(reasons))
     print("flat_timing: PASS")
 

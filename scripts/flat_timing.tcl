@@ -92,6 +92,56 @@ read_sdc $sdc
 read_spef $port_spef
 set_propagated_clock [all_clocks]
 
+# port budgets
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival. Timed flat, that mean takes in the lanes' flip-flops, which the
+# top's tree clocks apart from its own, so the flat session counts from the
+# registers that the top's own session chose (FLAT_REFERENCE) and both
+# sessions time the same budgets.
+set written [file rootname $report].sdc
+write_sdc -no_timestamp $written
+set source [open $written]
+set sdc_lines [split [read $source] "\n"]
+close $source
+set chosen {}
+if {$view eq "flat" && [info exists ::env(FLAT_REFERENCE)]} {
+  set chosen $::env(FLAT_REFERENCE)
+}
+set delays {}
+set references {}
+set sdc_references {}
+foreach line $sdc_lines {
+  if {![regexp {^set_(input|output)_delay } $line]} {
+    continue
+  }
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set sdc_references $clock $pin
+    if {[dict exists $chosen $clock]} {
+      set line [string map [list "\{$pin\}" "\{[dict get $chosen $clock]\}"] $line]
+      set pin [dict get $chosen $clock]
+    }
+    dict set references $clock $pin
+  }
+  lappend delays $line
+}
+if {$view eq "flat"} {
+  if {![dict size $chosen] || ![dict size $sdc_references]} {
+    puts "flat_timing: error the flat session has no port budget reference of the top's own session"
+    exit 1
+  }
+  dict for {clock pin} $chosen {
+    if {![llength [get_pins -quiet $pin]]} {
+      puts "flat_timing: error reference pin $pin of $clock is not in the flat netlist"
+      exit 1
+    }
+  }
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  foreach line $delays {
+    eval $line
+  }
+}
+
 # OpenSTA passes no rising edge through an ICG cell whose SE is held at 1,
 # which leaves every register behind a clock gate untimed in shift mode. The
 # gates' SE pins are held at 0 there instead, so the clock passes and the
@@ -158,8 +208,11 @@ proc finite {value} {
 
 # worst slack of every endpoint in each class
 set out [open $report w]
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts $out "reference $view $corner $mode [string map {, { }} $key]"
+dict for {clock pin} $references {
+  puts $out "reference $view $corner $mode $clock $pin"
+}
+dict for {clock pin} $sdc_references {
+  puts $out "mean_reference $view $corner $mode $clock $pin"
 }
 foreach {check side} {setup max hold min} {
   set worst {}

@@ -27,6 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter %_fast.lib,$(FSED_LANE_LIB
 # outline
 # Four lanes and three channels across, two lanes and the spine up, with a
 # margin all round for the pins' wires. The lane's size is read from its LEF.
+# The core is the whole die, so that the north and south margins have rows
+# for the port registers and buffers.
 export FSED_CHANNEL = 9.990
 export FSED_SPINE = 60.210
 export FSED_MARGIN = 5.130
@@ -34,22 +36,23 @@ LANE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(FSED_LANE_LEF)
 DIE_WIDTH := $(shell awk -v w=$(word 1,$(LANE_SIZE)) 'BEGIN {printf "%.3f", 4 * w + 3 * $(FSED_CHANNEL) + 2 * $(FSED_MARGIN)}')
 DIE_HEIGHT := $(shell awk -v h=$(word 2,$(LANE_SIZE)) 'BEGIN {printf "%.3f", 2 * h + $(FSED_SPINE) + 2 * $(FSED_MARGIN)}')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
-export CORE_AREA = $(FSED_MARGIN) $(FSED_MARGIN) \
-  $(shell awk 'BEGIN {printf "%.3f %.3f", $(DIE_WIDTH) - $(FSED_MARGIN), $(DIE_HEIGHT) - $(FSED_MARGIN)}')
+export CORE_AREA = $(DIE_AREA)
 
 # floorplan, pins and grid
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = 0
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_post.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/place_skip_io_post.tcl
 
 # clock tree
 # The lanes' clock pins are macro sinks, which the tree builder reaches early
@@ -73,6 +76,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # detailed route and GDS

@@ -42,31 +42,48 @@ set m6_pitch [format "%.3f" [expr {($spine_y1 - $spine_y0) / 3.0}]]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.512 -pitch $m6_pitch \
   -offset [pair_offset [expr {$spine_y0 + $m6_pitch / 2.0}] $core_y0 $m6_pitch 0.288 0.512]
 
-# straps over the lanes and the mesh
+# margin straps
+# The rows in the north and south margins reach the grid through an M6 pair
+# along the middle of each margin, which the M5 pairs and the M7 straps cross.
+set margin $::env(FSED_MARGIN)
+set margin_pitch [format "%.3f" [expr {[[$block getDieArea] dy] / double($dbu) - $margin}]]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.512 -pitch $margin_pitch \
+  -offset [pair_offset [expr {$core_y0 + $margin / 2.0}] $core_y0 $margin_pitch 0.288 0.512]
+
+# straps over the lanes
 # M7 to M9 have 0.4 ohm a square, and each lane draws about 55 mA through the
-# M7 straps that cross its M6 pins. M7 pairs stand twenty to a lane pitch,
-# alternating VDD and VSS evenly from a quarter pitch inside the lanes' west
-# edges, so that no strap overhangs a lane's edge. The M8 and M9 mesh uses
-# the layers' widest wire (2 um) with a strap of each rail every 10 um, which
-# covers a fifth of the area for each rail.
+# M7 straps that cross its M6 pins. Sign-off's drop analysis takes a lane's
+# current at the middle of each of its M6 supply pins, so one M7 pair
+# straddles every lane's centre line, VSS to the west and VDD to the east,
+# at the least spacing of wide M7. The pairs repeat twenty to a lane pitch.
+# pdngen puts the centre line of a pattern's first strap at the offset.
+set lane_centre [expr {([[dict get $lanes 0] xMin] + [[dict get $lanes 0] xMax]) / 2.0 / $dbu}]
 set m7_pitch [format "%.3f" [expr {$lane_pitch / 20.0}]]
-# a hair under half a pitch, since pdngen wants the pitch to exceed the pair
-set m7_spacing [format "%.3f" [expr {floor(($m7_pitch / 2.0 - 0.544) * 1000.0) / 1000.0 - 0.004}]]
-set m7_offset [expr {$lane_x0 + $m7_pitch / 4.0 - 0.272 - $core_x0}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
-  -offset [format "%.3f" [expr {fmod($m7_offset, $m7_pitch)}]]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+set m7_first [expr {$lane_centre - (0.544 + 0.072) / 2.0 - $core_x0}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.072 -pitch $m7_pitch \
+  -offset [format "%.3f" [expr {fmod($m7_first, $m7_pitch)}]]
+
+# mesh
+# Straps of 2 um, the widest that M8 and M9 allow, stand 1 um apart, the
+# least beside so wide a strap, alternating VDD and VSS. Each rail thus has
+# a strap every 6 um on both layers, and every 20 um bump pad lands on three
+# or four M9 straps of its own net.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# V6 arrays at the default pitch break the cut spacing rule
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+# V6 cuts 0.078 um apart keep the 45 nm cut spacing, pdngen's own array
+# does not; each lane pin crossing then has 28 cuts
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M6 supply straps meet the M7 straps
+# The core grid keeps 2 um from a lane's pin edge, which faces the spine, and
+# reaches its outer edge, so that the margin rows beside it meet M5 straps.
+# pdngen reads the halo in the lane's own frame (left, bottom, right, top).
 define_pdn_grid -macro -cells fsed_lane -name lanes -voltage_domains CORE \
-  -halo {2 2 2 2} -grid_over_boundary
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+  -halo {2 2 2 0} -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

@@ -8,8 +8,10 @@ TOP_DIR := build/fsed_top
 TOP_RESULTS := $(TOP_DIR)/results
 TOP_REPORTS := $(TOP_DIR)/reports
 TOP_STAMPS := $(TOP_DIR)/stamps
-# runs repeat exactly only at one thread count
-TOP_THREADS ?= 12
+# Runs repeat exactly only at one thread count, and the count stands in every
+# stage's stamp, so a make with another count builds the top again from
+# synthesis. With the lane built alongside, eight leave the machine room.
+TOP_THREADS ?= 8
 # 0 skips the timing repair after global routing, for runs that judge congestion only
 TOP_GRT_REPAIR ?= 1
 # worst setup slack at global route (ps) from which detailed routing may start
@@ -111,7 +113,8 @@ top-synth: $(TOP_STAMPS)/synth.done
 
 $(TOP_STAMPS)/floorplan.in: FORCE $(TOP_STAMPS)/synth.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) \
-	  constraints/fsed_top.sdc flow/fsed_top/floorplan.tcl flow/fsed_top/pdn.tcl flow/fsed_top/floorplan_post.tcl \
+	  constraints/fsed_top.sdc flow/fsed_top/floorplan.tcl flow/fsed_top/pdn.tcl flow/fsed_top/pins.tcl \
+	  flow/fsed_top/floorplan_post.tcl \
   -- $(TOP_ORFS)
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.in $(if $(wildcard $(TOP_RESULTS)/2_floorplan.odb),,FORCE)
@@ -124,7 +127,7 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 
 $(TOP_STAMPS)/place.in: FORCE $(TOP_STAMPS)/floorplan.done
 	@$(STAMP) $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) flow/fsed_top/resize_pre.tcl flow/fsed_top/place_skip_io_post.tcl flow/fsed_top/report.tcl \
+	  $(TOP_LANE_VIEWS) flow/fsed_top/place_pre.tcl flow/fsed_top/place_post.tcl flow/fsed_top/resize_pre.tcl flow/fsed_top/report.tcl \
   -- $(TOP_ORFS)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.in $(if $(wildcard $(TOP_RESULTS)/3_place.odb),,FORCE)
@@ -150,7 +153,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/grt.in: FORCE $(TOP_STAMPS)/cts.done
 	@$(STAMP) $@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_FILES) \
-	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_ORFS_BUILT) $(TOP_GRT_REPAIR) \
+	  $(TOP_LANE_VIEWS) flow/fsed_top/global_route_pre.tcl flow/fsed_top/global_route.tcl flow/fsed_top/report.tcl -- $(TOP_ORFS_BUILT) $(TOP_GRT_REPAIR) \
 	  $(TOP_GRT_HOLD_MARGIN)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.in $(if $(wildcard $(TOP_RESULTS)/5_1_grt.odb),,FORCE)
