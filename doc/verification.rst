@@ -55,8 +55,9 @@ Run                            Stimulus and checks
 ``+test=latency +seed=2``      One line at a time, one and two beats, both sets. Prints ``FIGURE latency_cycles``,
                                the largest latency seen.
 ``+test=tables +seed=3``       Rewrites of the idle set during traffic, writes to the set in use, a write swept
-                               over every cycle around a line's acceptance, a new table in set 1. Each line
-                               decodes with a word that the ordering rules of the chapter Interface allow.
+                               over every cycle around a line's acceptance, a new table in set 1, and a write
+                               behind a lone line of its set in every lane and buffer. Each line decodes with a
+                               word that the ordering rules of the chapter Interface allow.
 ``+test=tags +seed=4``         The window filled out of order, tags ahead of, far ahead of and behind the window,
                                duplicates, each followed by a table write to the same set, the window edge and
                                the tag wrap.
@@ -78,6 +79,16 @@ Run                            Stimulus and checks
 Every run checks each output beat (data, tag, ``err``, ``last``, channel and tag
 order), that no beat goes without a credit, and that outputs are low in core
 reset. ``+test=reset_traffic`` also takes ``+verilator+rand+reset+2``.
+
+The write behind a lone line is started in an idle block, where the line leaves
+the input buffer at the edge after its first beat and is counted in its set
+before the write reaches the core. The line must therefore decode with the old
+word of an entry that it reads near its end, and the write must not complete
+before edge 41 of the line (chapter Architecture, section Table writes). Each
+of the two passes sends its oldest tag last, so the 32 lines take every buffer
+of every lane. The sender holds each line's header on the idle cycles after it
+and the sets alternate, so the header in the cycle before a line's first beat
+names the other set.
 
 The two figures become ``bench_cycles_per_line`` and ``bench_latency_cycles``,
 whose bounds are the goals of the top's limits file.

@@ -433,6 +433,8 @@ module fsed_tb;
   int widen_next = 9;
   longint exp_first_in [64];
   longint exp_last_in [64];
+  // known to have left the input buffer, so a later table write must wait for it
+  bit exp_counted [64];
   int exp_count = 0;
   logic [3:0] status_exp = '0;
   logic [3:0] status_dc = '0;
@@ -501,6 +503,7 @@ module fsed_tb;
       two = a != b;
     end
     exp_valid[tag] = 1'b1;
+    exp_counted[tag] = 1'b0;
     exp_set[tag] = set;
     exp_rec[tag] = r;
     exp_err[tag] = err;
@@ -532,6 +535,8 @@ module fsed_tb;
   logic [5:0] junk_tag = '0;
   logic junk_set = 1'b0;
   logic [6:0] junk_len = '0;
+  // the sender keeps a line's header on its second beat and on the idle cycles after it
+  bit steady_header = 1'b0;
   logic [5:0] rel_seen = '0;
   longint rel_q = 0;
   longint plan_q = 0;
@@ -685,13 +690,14 @@ module fsed_tb;
     in_last = send_beat == rec_beats(r) - 1;
     in_data = rec_beat(r, send_beat);
     // header fields only count on the first beat
-    in_tag = send_beat == 0 ? send_item.tag : junk_tag;
-    in_set = send_beat == 0 ? send_item.set : junk_set;
-    in_len = send_beat == 0 ? 7'(rec_len(r)) : junk_len;
+    in_tag = send_beat == 0 || steady_header ? send_item.tag : junk_tag;
+    in_set = send_beat == 0 || steady_header ? send_item.set : junk_set;
+    in_len = send_beat == 0 || steady_header ? 7'(rec_len(r)) : junk_len;
   endfunction
 
   function automatic void sender_idle();
     in_valid = 1'b0;
+    if (steady_header) return;
     in_last = random32() [0];
     in_data = {8{random32()}};
     in_tag = 6'(random32());
@@ -1063,6 +1069,7 @@ module fsed_tb;
   real apb_free_time = -1.0;
   real xfer_start = 0.0;
   real xfer_end = 0.0;
+  longint xfer_end_cycle = 0;
   bit expect_cancel = 1'b0;
 
   function automatic bit is_table(logic [12:0] addr);
@@ -1096,7 +1103,7 @@ module fsed_tb;
     k = widen_next;
     used = 1'b0;
     for (int t = 0; t < 64; t++) begin
-      if (!exp_valid[t] || exp_err[t] || exp_set[t] != set) continue;
+      if (!exp_valid[t] || exp_err[t] || exp_set[t] != set || exp_counted[t]) continue;
       if ((second_due[0] && second_tag[0] == 6'(t)) || (second_due[1] && second_tag[1] == 6'(t))) continue;
       for (int i = 0; i < 64; i++) begin
         if (rec_state(exp_rec[t], i) != entry || exp_source[t][i] >= 0) continue;
@@ -1158,6 +1165,7 @@ module fsed_tb;
         end
       end
       xfer_end = $realtime;
+      xfer_end_cycle = cycle;
       // deep inside a core reset the bridge answers without waiting for the core
       if (result == APB_ERROR && xfer_start >= core_fall_time + RESET_MIN && rst_n === 1'b0
           && xfer_end - xfer_start > 3.0 * APB_PERIOD)
@@ -1579,6 +1587,44 @@ module fsed_tb;
     return shadow_word[set][u] == table_word(base, u) ? table_word(alt, u) : table_word(base, u);
   endfunction
 
+  int behind_min = 1000;
+  int behind_max = 0;
+
+  // a line alone in decode in its set, then a write to an entry that it reads near its end; in an idle block the
+  // line is counted at the edge after its first beat, before the write starts, so it decodes with the old word
+  // and the write cannot complete before the line's edge 41
+  task automatic write_behind_line(logic [5:0] tag, bit set);
+    int r;
+    int u;
+    logic [31:0] word;
+    longint last_in;
+    u = -1;
+    for (int attempt = 0; attempt < 20 && u < 0; attempt++) begin
+      r = pick(set ? TABLE_N : TABLE_M);
+      for (int i = 63; i >= 56 && u < 0; i--) begin
+        int v;
+        v = rec_state(r, i);
+        word = set ? other_word(1'b1, v, TABLE_N, TABLE_N_ALT) : other_word(1'b0, v, TABLE_M, TABLE_M_ALT);
+        if (word[7:0] != shadow_word[set][v][7:0]) u = v;
+      end
+    end
+    if (u < 0) begin
+      fail("bench: no line reads an entry with another symbol near its end");
+      return;
+    end
+    plan_item(r, tag, set, 0, 0, 1'b0, 1'b0);
+    wait_sent(200);
+    wait_cycles(2);
+    exp_counted[tag] = 1'b1;
+    last_in = exp_last_in[tag];
+    table_write(set, u, word);
+    if (int'(xfer_end_cycle - last_in) < behind_min) behind_min = int'(xfer_end_cycle - last_in);
+    if (int'(xfer_end_cycle - last_in) > behind_max) behind_max = int'(xfer_end_cycle - last_in);
+    if (xfer_end_cycle < last_in + 41)
+      fail($sformatf("write to set %0d ends at cycle %0d, before the decode of tag %0d (last beat at cycle %0d)",
+                     set, xfer_end_cycle, tag, last_in));
+  endtask
+
   // table writes against traffic
   task automatic test_tables();
     int worst;
@@ -1650,6 +1696,20 @@ module fsed_tb;
     wait_drain(20000, "load of set 1");
     start_auto(200, 1'b1, 1'b1, WINDOW - 1, 0, 0);
     wait_drain(20000, "set 1 rewritten");
+
+    // a write behind a line of its set in every lane and buffer, with both sets in each; the oldest tag goes
+    // last, so the lines before it keep their buffers, and a held header names the other set before each line
+    steady_header = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [5:0] oldest;
+      send_one(pick(TABLE_N), 1'b1);
+      oldest = next_tag();
+      for (int j = 0; j < WINDOW - 1; j++) write_behind_line(next_tag(), 1'(j % 2));
+      write_behind_line(oldest, 1'b1);
+      wait_drain(4000, "writes behind a line");
+    end
+    steady_header = 1'b0;
+    $display("tables: writes behind a line end %0d to %0d cycles after its last beat", behind_min, behind_max);
     check_counts("tables");
     check_status("tables");
   endtask
