@@ -129,9 +129,19 @@ def stitch(top_path, lane_path, output, port_output):
             if any(fields[0] == "*P" for fields in conn):
                 port_sink.write(text)
 
-        def lane_parts(net, lane_index, skip_ports):
+        def lane_parts(net, lane_index, skip_ports, top_name=None):
             prefix = f"u_lane{lane_index}/"
             instance = f"u_lane{lane_index}"
+            own = lane.resolve(net["name"]) + ":"
+
+            # The lane's internal nodes of a joined net are renamed as nodes of
+            # the top's net. Named as nodes of another net, OpenSTA keeps their
+            # ground capacitance and silently drops their coupling.
+            def node(token):
+                name = lane.resolve(token)
+                if top_name is not None and name.startswith(own) and name[len(own):].isdigit():
+                    return f"{top_name}:{1000000 * (lane_index + 1) + int(name[len(own):])}"
+                return lane_node(token, prefix, instance)
             conn = []
             for fields in net["conn"]:
                 if fields[0] == "*P":
@@ -139,9 +149,9 @@ def stitch(top_path, lane_path, output, port_output):
                         conn.append(["*I", f"{instance}:{lane.resolve(fields[1])}"] + fields[2:])
                     continue
                 conn.append([fields[0], prefix + lane.resolve(fields[1])] + fields[2:])
-            cap = [[lane_node(token, prefix, instance) for token in fields[1:-1]]
+            cap = [[node(token) for token in fields[1:-1]]
                    + [cap_value(fields[-1], lane.scale_c)] for fields in net["cap"]]
-            res = [[lane_node(fields[1], prefix, instance), lane_node(fields[2], prefix, instance),
+            res = [[node(fields[1]), node(fields[2]),
                     cap_value(fields[3], lane.scale_r)] for fields in net["res"]]
             return conn, cap, res
 
@@ -162,7 +172,7 @@ def stitch(top_path, lane_path, output, port_output):
                     if (lane_index, id(part)) in joined:
                         continue
                     joined.add((lane_index, id(part)))
-                    more_conn, more_cap, more_res = lane_parts(part, lane_index, True)
+                    more_conn, more_cap, more_res = lane_parts(part, lane_index, True, name)
                     conn += more_conn
                     cap += more_cap
                     res += more_res
