@@ -227,9 +227,14 @@ flat timing                   OpenSTA on both levels' final netlists with one fl
                               lane's parasitics are joined to the top's at the lane pins, at every
                               corner and mode. It compares each class of path (inside a lane, across
                               the lane boundary, top only) with each level timed alone, and reports the
-                              clock arrival at the lanes' and the top's registers.
-bump sites                    The bump sites in the top's sign-off configuration are those that
-                              ``scripts/bump_sites.tcl`` finds on the top's M9 straps.
+                              clock arrival at the lanes' and the top's registers. Port budgets count
+                              from the registers that the top's own session chose, since the mean
+                              clock arrival over the lanes' registers as well would move them. Every
+                              class must meet timing and agree with the level's own worst slack within
+                              5 ps inside a level and 10 ps across a lane's edge.
+bump sites                    The feed points in the top's sign-off configuration are those that
+                              ``scripts/bump_sites.tcl`` finds where the bump pads of the chapter
+                              Floorplan, section Bumps, overlap the top's M9 straps.
 withdrawn macro               No instance of ``fakeram_256x64`` in any netlist or GDS.
 SLVT share                    At most 25% of the cells of each level are SLVT.
 floorplan and scan targets    On the placed design and the flow's settings: lane utilization,

@@ -33,6 +33,12 @@ top_route_1         GDS, partial       -106.1      n/a          +0.7      0     
                     sign-off                                                                                    flags, denser mesh, crossings listed
 top_route_2         GDS, full          -85.4       -6,720       +5.2      0           0, pass    21,885         the lane's status lookup needs RTL work;
                     sign-off                                                                                    ECO reroute off until it converges
+top_place_5         global route       +20.8       0            +5.1      0           n/a        24,484         buses over the lanes on M7 (lane routed
+                                       (flow)                                                                   as RING), rows and port cells in the
+                                                                                                                margins, bump-pad grid
+top_route_3         GDS, full          -5.3        -9.7         +1.8      0           0, pass    24,484 (GR)    RTL lookup and M7 buses closed most of
+                    sign-off                                                                                    setup; ECO, clock pin, drop and views
+                                                                                                                left open
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -10,88 +10,92 @@ ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![Top after routing](runs/top_route_2.png)
+![Top after routing](runs/top_route_3.png)
 
-*The routed top (`runs/top_route_2.rst`): lanes 0 to 3 in the north row,
-4 to 7 mirrored in the south row, the top's logic in the spine between them
-and the clock channel between lanes 5 and 6. Colour is placement density.*
+*The routed top (`runs/top_route_3.rst`): lanes 0 to 3 in the north row,
+4 to 7 mirrored in the south row, the top's logic in the spine between them,
+and the stream and output buses (pink) running on M7 straight over lanes 1, 2,
+5 and 6 to the port registers and buffers in the north and south margins.*
 
 ## Status
 
-The RTL of both levels is frozen (chapter Architecture, section RTL freeze).
 The **lane is signed off**: `signoff run signoff/fsed_lane.toml` gives SIGNOFF
-PASS, on a rebuild from an empty build folder that repeated the run of
-`runs/lane_signoff_2.rst` exactly. The **top is not signed off**: the
-committed flow takes it to GDS with the lanes merged, and its whole
-`signoff run` leaves setup, slew, one clock pin's slew and static drop open;
-the project's flat timing fails too. Each is a row in `signoff/pending`
-(`runs/top_route_2.rst`). Both levels were built from an empty build folder
-by the committed targets, run in turn (`make lane-final lane-views`,
-`make top-final`, each level's `signoff run`, the own checks), not by one
-`make signoff`. All figures below come from commit d9d3056 and the runs named
-beside them.
+PASS (`runs/lane_signoff_2.rst`); it did not change here. The **top is not
+signed off**. Its flow of commit 51e712d takes it to GDS with the lanes
+merged, and its whole `signoff run` (`runs/top_route_3.rst`) passes every
+check but five. The `levels` check fails because the lane's sign-off report
+predates the top's RTL change (the lane's design files include the top's);
+the lane's `signoff run` was not repeated. The other four are rows in
+`signoff/pending`: setup misses by 5.3 ps on
+3 endpoints, 20 pins exceed the slew limit and one scan input has no buffer,
+one clock pin's slew and one port register's skew are over, and the static
+drop on VDD is 1.69% against 1.6%. The project's flat timing fails too. The
+levels were built by the committed targets run in turn (`make top-route
+top-final` on the lane of the previous build, then `signoff run --record`
+and the own checks), not by one `make signoff` from a clean checkout, which
+has not been run on this commit. Figures below come from commit 51e712d (top
+flow) and d9d3056 (lane), and the runs named beside them.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
-| Sustained rate | at most 5.0 cycles a line | 4.504 (bench, whole design) | | `signoff run`, bench |
+| Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design) | | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | **-85.4 ps**, 177 endpoints; outputs -56.6 ps | `runs/top_route_2.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +5.2 ps | `runs/top_route_2.rst` |
-| Slew | Liberty limits | met | **124 pins over 320 ps at SS**, worst 683 ps | `runs/top_route_2.rst` |
-| Port buffers | a buffer at each port | met | **67 `scan_out` ports without one** | `runs/top_route_2.rst` |
-| Clock-pin slew | at most 60 ps | met, 34 ps at TT | **75.5 ps at one pin** (TT) | `runs/top_route_2.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **2.44% VDD, 2.41% VSS** | `runs/top_route_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_2.rst` |
+| Setup at SS, routed and extracted | met | +5.3 ps | **-5.3 ps**, 3 endpoints (TNS -9.7 ps) | `runs/top_route_3.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +1.8 ps | `runs/top_route_3.rst` |
+| Slew | Liberty limits | met | **20 pins over 320 ps at SS**, worst 364 ps | `runs/top_route_3.rst` |
+| Port buffers | a buffer at each port | met | **`scan_in[68]` without one** | `runs/top_route_3.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 34 ps | **129.2 ps at one pin** | `runs/top_route_3.rst` |
+| Port-register skew | at most 50 ps | met | **59.5 ps at one register** | `runs/top_route_3.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **1.69% VDD**, VSS met | `runs/top_route_3.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_3.rst` |
+| Power (workload) | reported | 38.4 mW | 317.4 mW | `runs/top_route_3.rst` |
 | Equivalence, gate-level simulation, RTL checks | pass | pass | pass | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
-| Power (workload) | reported | 38.4 mW | 316.8 mW | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 21,885 routed | `runs/top_route_2.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 24,484 at global route (18,627 synthesized) | `runs/top_place_5.rst` |
 | Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
 | SLVT share | at most 25% | 14.0% | 0% | `make top-targets` |
-| Channels between lanes | at most 10 um | | 9.996 um widest | `make top-targets` |
-| Scan chains | at most 600 flops | 451 longest | 451 longest (416 of the top's own) | `make top-targets` |
+| Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` |
 | Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` |
 | Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (synthesized netlist) | `make four-state` |
-| Flat timing across both levels | no miss, and agrees with each level's own | equal to the lane's own | **fails**: setup -81.4 ps and hold -5.8 ps (one endpoint) at SS, 24.5 and 21.1 ps worse than with the views | `make flat-timing` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | **fails**: setup -5.3 ps (as sign-off), 15 classes across the lanes' edge outside 10 ps | `make flat-timing` |
 | Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` |
 
-Outlines at freeze: the lane 96.228 by 98.28 um (9,457.3 um2), the top
-425.142 by 267.03 um (113,525.7 um2). The runs table is `runs/runs.rst`.
+Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
+(9,457.3 um2), the top 425.142 by 267.03 um (113,525.7 um2). The runs table
+is `runs/runs.rst`.
 
 ### Open
 
-- Top setup. The lane's status (`st_buf`) leaves the lane 416 ps after its
-  clock pin and is decoded against all 64 tags in the scoreboard, after up to
-  200 um of spine. The RTL change this calls for (a lookup by each entry's
-  own lane and buffer, or a register stage, which would take the latency to
-  the limit of 43) is not made. The output registers stand in the spine,
-  100 um from the north pins, with no rows between.
-- Top slew on the port wires and the unbuffered `scan_out` ports: the
-  stream and output pins join the spine over the lanes, and the only rows
-  near them are the clock channel's. A first try at rows in the north
-  channel stopped the detailed placer (DPL-0036).
-- Top static drop: 2.44% against 1.6% with the 2 um M8 and M9 mesh every
-  10 um and the 280 bump sites of the sign-off configuration.
-- The top's ECO after detailed routing is off (`TOP_ECO=0`): its repair
-  reached -39.5 ps, but rerouting the 700 nets it marked, most of them of
-  threshold-voltage swaps that move no pin, did not converge in 40 minutes.
-- `flow/fsed_lane/eco.tcl` and `eco_report.tcl` repeat most of
-  `flow/common/eco.tcl` and `eco_report.tcl`; the lane moves to the common
-  scripts at its next rebuild, which this freeze of its signed-off layout
-  has not called for.
+- Top setup, -5.3 ps on the release decision (pointer to `tag_in_use`), and
+  the 20 slew misses on the input buffers' nets from the south margin: the
+  ECO after detailed routing would mend both but is off (`TOP_ECO=0`) until
+  its reroute keeps the wires of threshold-voltage swaps.
+- `scan_in[68]`: the top's chains are stitched after the port buffering, so
+  their `scan_in` ports need a buffer of their own, as their `scan_out` ports
+  now have.
+- Clock-pin slew at `u_regs.response_data[8]` and the port skew of
+  `u_dispatch.bc_sel[4]`.
+- Static drop on VDD, 1.69%: the worst point is a spine cell whose drop lies
+  mostly in the spine's rails and M5 straps.
+- Flat timing: on this build, paths across the lanes' edge differ from flat
+  timing by up to 58 ps, because the lane's views took input checks at 0 ps
+  of slew without the lane's derates and gave one late clock-to-output
+  table, and the check dropped the coupling of nets stitched at the lanes'
+  pins. Commit 701040c writes the views with arcs measured in the lane and
+  mends the stitching; on copies of the previous build every class then
+  agrees within 1.3 ps. No top has been built with those views yet.
+- The stage report's setup at global route is taken from placement
+  parasitics and differs from the flow's own figure (-60.8 against +20.8 ps);
+  neither followed the routed figure on the previous run.
+- `flow/fsed_lane/eco.tcl` and `eco_report.tcl` repeat most of the common
+  scripts; the lane moves to them at its next rebuild.
 - The four-state reset check reads the top's synthesized netlist, since
   Icarus does not parse the top's RTL; the lane's runs on its RTL and netlist.
-- The flow's own figure of setup at global route (-184.7 ps) and its report
-  script's (-70.5 ps) differ; sign-off's figure after routing is the one
-  quoted.
 
-`LINE_BUFFERS` is 4. By the specification's sizing rule it is the value
-nearest 20,000 lane cells among those whose workload run meets 5.0 cycles a
-line; all of 2, 3 and 4 met it (4.39, 4.48 and 4.50 cycles a line in the
-workload run, on the RTL of commit 1d5bbb6), and the lane is well under the
-estimate at every value, so the estimate is to be corrected. The workload
-understates reorder stalls: at 2 buffers it gives 4.39 cycles a line, where
-the specification plans one line per 6 cycles under reorder stalls.
+`LINE_BUFFERS` is 4. Under the workload of the chapter Verification, section
+Workload, whose reorder stalls are set so that two buffers give about one
+line per 6 cycles, the rates are 5.987, 5.271 and 4.775 cycles a line at 2, 3
+and 4 buffers (seed 1), so 4 is the only one of the three that meets 5.0.
 
 ## Tools
 
@@ -117,7 +121,8 @@ and on the top's synthesized netlist. A clean run takes about 20 minutes.
 Weaknesses known from the tests: the mutant draw of the top leaves one
 survivor, the lane's header-error flag of its second ingress entry, which no
 port shows because the top flags header faults itself (shown by simulation,
-not proved). The bench's ten runs take about 20 s of simulation alone and
+not proved: the workload run sends header-error lines through lane 0's
+second entry, and a copy with the fault in every lane passed every run). The bench's ten runs take about 20 s of simulation alone and
 80 to 120 s on a loaded machine, over the 40 s aimed at. Other targets:
 
 | Target | What it does |
