@@ -223,8 +223,10 @@ lane   M6              horizontal straps in pairs, 0.288 um wide at a 5.4 um pit
 top    M1, M2          rails along the rows of the spine and the margins
 top    M5              pairs 0.12 um wide at a tenth of the lane pitch (about 10.6 um),
                        one in the middle of each channel
-top    M6              three pairs in the spine, 0.288 um wide, away from the lanes' pins,
-                       and one pair along the middle of the north and of the south margin
+top    M6              five pairs in the spine, 0.288 um wide, 13.35 um apart, the outer
+                       two centred 3.4 um from the lanes' pin edges over the first and
+                       last rows, and one pair along the middle of the north and of the
+                       south margin
 top    M7              pairs of straps 0.544 um wide and 0.072 um apart, VSS to the west
                        of VDD, twenty to a lane pitch (about 5.31 um). One pair is
                        centred on each lane's centre line. They cross the whole top and
@@ -352,7 +354,10 @@ balanced tree reaches the eight lane clock pins, which stand in the middle of
 each lane's pin edge, and the spine's registers. The tree delivers each lane
 pin earlier than the top's registers by the lane's insertion delay, taken from
 the lane's timing view, so that the registers of both levels are clocked
-together. Flat timing of both levels checks this.
+together. Flat timing of both levels checks this. Every register of the top
+hangs on a leaf buffer of the tree. A register that the tree builder leaves
+alone on a branch of the H-tree, with a long wire and an early edge, is moved
+to the nearest leaf buffer of its clock after the tree is built.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register

@@ -69,10 +69,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 # timing repair, after the tree and at global route
 # The hold margin covers detailed routing and the difference between the
 # lanes' timing views and flat timing. The setup and slew margins cover what
-# global routing's estimate misses, as in the lane.
+# global routing's estimate misses: on the third top, setup fell from +20.8 ps
+# at global route to -5.3 ps extracted, and the worst port net's slew rose
+# from under 256 ps to 364 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # global route

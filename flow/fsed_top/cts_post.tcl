@@ -58,6 +58,46 @@ foreach driver [lsort -unique $drivers] {
 global_connect
 utl::info FLW 940 "cts_post: $twins lane clock buffers placed by their pins"
 
+# registers left on the trunk
+# A sink cluster of one register is hung on a branch net of the H-tree, up
+# to 80 um from its buffer. On the third top such a pin had 129 ps of clock
+# slew at TT, and another one arrived 60 ps ahead of the port registers'
+# mean. Each is moved to the nearest leaf buffer of its clock.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> root]} {
+    dict lappend leaves $root $inst
+  }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+_\d+_(.+)$} [$inst getName] -> root] || ![dict exists $leaves $root]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    set nearest ""
+    set best 0
+    foreach leaf [dict get $leaves $root] {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    utl::info FLW 942 "cts_post: [$sink getName] moved from [$inst getName] to [$nearest getName], [format %.1f [expr {double($best) / $dbu}]] um away"
+    incr rehung
+  }
+}
+utl::info FLW 943 "cts_post: $rehung registers moved from the trunk to leaf buffers"
+
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1

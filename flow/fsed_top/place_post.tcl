@@ -173,5 +173,19 @@ for {set chain 64} {$chain <= 71} {incr chain} {
   [$buffer findITerm Y] connect $port_net
   lassign [pin_centre $port] x y
   place_by_pin $buffer $x $y west 0 $chain
+
+  # the chain's first flop reads the port through a buffer by the pin
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set flop_net [odb::dbNet_create $block "scan_in_buffer_net_$chain"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $flop_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $flop_net
+  lassign [pin_centre $port] x y
+  place_by_pin $buffer $x $y west 1 $chain
 }
 global_connect

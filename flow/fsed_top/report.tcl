@@ -70,9 +70,24 @@ if {$stage eq "1_synth"} {
   exit
 }
 
+# global-route figures
+# The global routes are gone once the stage ends, and placement parasitics
+# read setup 114 ps apart from theirs on the second top, so the stage's
+# figures are the flow's own, taken with the global routes' parasitics.
+if {$stage eq "5_1_grt"} {
+  set source [open $root/$::env(TOP_DIR)/logs/5_1_grt.json]
+  set metrics [read $source]
+  close $source
+  foreach key {setup__ws setup__tns hold__ws drv__max_slew drv__max_cap} {
+    if {![regexp "\"globalroute__timing__$key\": (\[-0-9.e+\]+)" $metrics -> value]} {
+      error "report: globalroute__timing__$key missing from 5_1_grt.json"
+    }
+    puts "figure 5_1_grt $key $value (global-route parasitics)"
+  }
+  puts "note: the slack reported below uses placement parasitics and only locates paths"
+}
+
 # placed or routed timing at SS
-# The global routes are not kept in the database, so a routed stage is timed
-# with placement parasitics here; the router's own figures are in its log.
 estimate_parasitics -placement
 if {[string match 4_* $stage] || [string match 5_* $stage]} {
   set_propagated_clock [all_clocks]
