@@ -1,7 +1,7 @@
 name,figure,value
-fsed_lane,bench_cycles_per_line,4.504
+fsed_lane,bench_cycles_per_line,4.775
 fsed_lane,bench_latency_cycles,42
-fsed_lane,bench_workload_end_ns,43666
+fsed_lane,bench_workload_end_ns,44208
 fsed_lane,bench_workload_start_ns,34653
 fsed_lane,cell_area_um2,2728.73
 fsed_lane,core_area_um2,9041.82
@@ -10,7 +10,7 @@ fsed_lane,excepted_endpoints,0
 fsed_lane,exceptions,2
 fsed_lane,hold_slack_ns,0.005812
 fsed_lane,period_ns,1
-fsed_lane,power_mw,38.3551
+fsed_lane,power_mw,38.3352
 fsed_lane,setup_slack_ns,0.00529
 fsed_lane,synth_cells,12321
 fsed_lane,timed_endpoints,15802
