@@ -162,11 +162,12 @@ lane-route: $(LANE_STAMPS)/route.done
 # stages before, so the ECO mends only what sign-off would fail, and passes
 # the routed database through unchanged when nothing fails. Its result is
 # the routed database that the final stage fills.
-LANE_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(LANE_DONT_USE)"
+LANE_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(LANE_DONT_USE)" ECO_MAX_LAYER=M6 ECO_ROUTE_ITERATIONS=40 \
+  ECO_SLOW_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib ECO_FAST_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 $(LANE_STAMPS)/eco.in: FORCE $(LANE_STAMPS)/route.done
 	@$(STAMP) $@ $(LANE_RESULTS)/5_2_drt.odb constraints/fsed_lane.sdc build/kit/asap7.in \
-	  flow/fsed_lane/extract.tcl flow/fsed_lane/eco.tcl flow/fsed_lane/eco_report.tcl
+	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(LANE_ECO_ENV)
 
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.in
 	$(LANE_ECO_ENV) EXTRACT_DB=$(LANE_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_2_drt.spef \
@@ -174,13 +175,13 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.in
 	$(LANE_ECO_ENV) ECO_INPUT=$(LANE_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(LANE_RESULTS)/5_2_route.odb \
 	ECO_SPEF=$(LANE_RESULTS)/5_2_drt.spef ECO_SDC=constraints/fsed_lane.sdc \
 	ECO_DRC=$(LANE_DIR)/reports/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
-	  $(LANE_OPENROAD) flow/fsed_lane/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
+	  $(LANE_OPENROAD) flow/common/eco.tcl > $(LANE_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/5_4_eco.log; exit 1; }
 	$(LANE_ECO_ENV) EXTRACT_DB=$(LANE_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(LANE_RESULTS)/5_4_eco.spef \
 	  $(LANE_OPENROAD) flow/fsed_lane/extract.tcl > $(LANE_DIR)/logs/5_4_eco_extract_after.log 2>&1
 	$(LANE_ECO_ENV) REPORT_DB=$(LANE_RESULTS)/5_2_route.odb REPORT_SPEF=$(LANE_RESULTS)/5_4_eco.spef \
 	REPORT_SDC=constraints/fsed_lane.sdc \
-	  $(LANE_OPENROAD) flow/fsed_lane/eco_report.tcl > $(LANE_DIR)/logs/5_4_eco_report.log 2>&1
+	  $(LANE_OPENROAD) flow/common/eco_report.tcl > $(LANE_DIR)/logs/5_4_eco_report.log 2>&1
 	@grep -E "^worst slack|^tns" $(LANE_DIR)/logs/5_4_eco_report.log
 	@echo "lane-eco: $$(grep -c '^violation type' $(LANE_DIR)/reports/5_4_eco_drc.rpt) violations left by detailed routing"
 	touch $@

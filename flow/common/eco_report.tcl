@@ -16,9 +16,15 @@ read_db $::env(REPORT_DB)
 set ::env(SIGNOFF_MODE) both
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-read_spef $::env(REPORT_SPEF)
+
+# one extraction, read for each corner
+read_spef -corner slow $::env(REPORT_SPEF)
+read_spef -corner fast $::env(REPORT_SPEF)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+foreach corner {slow fast} {
+  puts "$corner: setup [format %.1f [sta::worst_slack -corner $corner -max]] hold [format %.1f [sta::worst_slack -corner $corner -min]]"
+}
 report_check_types -max_slew -max_capacitance -violators -digits 1

@@ -181,19 +181,13 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.in $(if $(wildcard $(TOP_RESULTS)/
 top-route: $(TOP_STAMPS)/route.done
 
 # ECO on the routed top, as in the lane: slew, setup and hold repaired
-# against extracted parasitics at zero margin, then the touched nets routed
-# again. A clean database passes through unchanged, and so does the routed
-# one when the ECO's route leaves markers (328 after 40 iterations on the
-# first top, with 718 nets routed again).
-# TOP_ECO = 0 (the default until the ECO's route is mended) passes the
-# detailed-routed database through and only extracts and reports it. On the
-# second top the repair took setup from -85.4 to -39.5 ps, but it resized
-# 400 cells, 304 of them by threshold voltage alone, and every net of a
-# resized cell counts as touched: 700 nets were routed again, the router's
-# first iteration took 25 minutes and left 4,552 markers, and the run was
-# stopped. Nets of a cell whose footprint is unchanged keep their wires in
-# the mend that is planned.
-TOP_ECO ?= 0
+# against extracted parasitics at zero margin, then only the nets whose pins
+# changed routed again, with every other wire held. A threshold-voltage swap
+# keeps its cell's wires. A clean database passes through unchanged, and so
+# does the routed one when the ECO's route leaves markers.
+# TOP_ECO = 0 passes the detailed-routed database through and only extracts
+# and reports it.
+TOP_ECO ?= 1
 TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) ECO_ROUTE_ITERATIONS=64 DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
   ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)

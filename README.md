@@ -87,8 +87,6 @@ is `runs/runs.rst`.
 - The stage report's setup at global route is taken from placement
   parasitics and differs from the flow's own figure (-60.8 against +20.8 ps);
   neither followed the routed figure on the previous run.
-- `flow/fsed_lane/eco.tcl` and `eco_report.tcl` repeat most of the common
-  scripts; the lane moves to them at its next rebuild.
 - The four-state reset check reads the top's synthesized netlist, since
   Icarus does not parse the top's RTL; the lane's runs on its RTL and netlist.
 
