@@ -291,6 +291,48 @@ foreach net [$block getNets] {
   }
 }
 repair_design -verbose
+
+# buffers over their own slew limit
+# repair_design mends slew at the loads but left seven buffers whose output
+# was over the limit (a BUFx3 driving four lane pins 160 um apart on the
+# third top). Each is sized up one step at a time until it meets the limit.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {-> pin} [regexp -all -inline -line {^(\S+/Y)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set sized 0
+for {set step 0} {$step < 4} {incr step} {
+  set changed 0
+  foreach pin [slew_violators] {
+    set inst [[sta::find_pin $pin] instance]
+    set name [get_full_name $inst]
+    set master [get_name [$inst liberty_cell]]
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+      continue
+    }
+    set index [lsearch -exact $buffer_sizes $size]
+    if {$index < 0 || $index == [llength $buffer_sizes] - 1} {
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr {$index + 1}]]_$vt
+    replace_cell $name $larger
+    utl::info FLW 939 "eco: $name $master -> $larger for its output slew"
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr sized $changed
+}
+utl::info FLW 929 "eco: $sized buffer sizes raised for output slew"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 foreach {name wire} $detached {
