@@ -223,10 +223,12 @@ lane   M6              horizontal straps in pairs, 0.288 um wide at a 5.4 um pit
 top    M1, M2          rails along the rows of the spine and the margins
 top    M5              pairs 0.12 um wide at a tenth of the lane pitch (about 10.6 um),
                        one in the middle of each channel
-top    M6              five pairs in the spine, 0.288 um wide, 13.35 um apart, the outer
-                       two centred 3.4 um from the lanes' pin edges over the first and
-                       last rows, and one pair along the middle of the north and of the
-                       south margin
+top    M6              pairs 0.288 um wide at a third of the spine's height (20.07 um)
+                       across the die: three in the spine and five in each channel,
+                       where they feed the clock channel's rows. Two more pairs in the
+                       spine, centred 3.4 um from the lanes' pin edges over the first
+                       and last rows, and one pair along the middle of the north and of
+                       the south margin
 top    M7              pairs of straps 0.544 um wide and 0.072 um apart, VSS to the west
                        of VDD, twenty to a lane pitch (about 5.31 um). One pair is
                        centred on each lane's centre line. They cross the whole top and

@@ -29,6 +29,15 @@ if {[catch {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
 
+  # routing of a routed database, without the supply nets
+  if {[info exists ::env(IMAGE_ROUTED)]} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible false
+    save_image -area $die -resolution 0.45 ${prefix}_routing.png
+    gui::set_display_controls "Misc/Instances/Names" visible true
+  }
+
   # Saving the whole die works only with an explicit area.
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -area $die -resolution 0.45 ${prefix}_placement.png

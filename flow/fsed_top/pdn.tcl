@@ -34,17 +34,21 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # spine and channel straps
 # M5 pairs stand ten to a lane pitch, so one falls in the middle of every
-# channel. The spine gets five M6 pairs, the outer two over the first and last
-# rows: with three pairs away from the pin rows, the rows by the south lanes'
-# pin edge hung 10 um down thin M5 straps and dropped 1.69% (limit 1.6).
+# channel. M6 pairs repeat at a third of the spine's height across the die,
+# which puts three in the spine and five in each channel, where they feed
+# the clock channel's rows. Two more pairs lie over the spine's first and
+# last rows: without them the rows by the south lanes' pin edge hung 10 um
+# down thin M5 straps and dropped 1.69% (limit 1.6).
 set m5_pitch [format "%.3f" [expr {$lane_pitch / 10.0}]]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.504 -pitch $m5_pitch \
   -offset [pair_offset $clock_channel $core_x0 $m5_pitch 0.12 0.504]
-set m6_inset 3.4
-set m6_pitch [format "%.3f" [expr {($spine_y1 - $spine_y0 - 2 * $m6_inset) / 4.0}]]
-set m6_first [expr {$spine_y0 + $m6_inset - 0.288 - 0.512 / 2.0 - $core_y0}]
+set m6_pitch [format "%.3f" [expr {($spine_y1 - $spine_y0) / 3.0}]]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.512 -pitch $m6_pitch \
-  -offset [format "%.3f" $m6_first] -number_of_straps 5
+  -offset [pair_offset [expr {$spine_y0 + $m6_pitch / 2.0}] $core_y0 $m6_pitch 0.288 0.512]
+set m6_inset 3.4
+set m6_edge_pitch [format "%.3f" [expr {$spine_y1 - $spine_y0 - 2 * $m6_inset}]]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.512 -pitch $m6_edge_pitch \
+  -offset [format "%.3f" [expr {$spine_y0 + $m6_inset - 0.288 - 0.512 / 2.0 - $core_y0}]] -number_of_straps 2
 
 # margin straps
 # The rows in the north and south margins reach the grid through an M6 pair
