@@ -39,6 +39,10 @@ top_place_5         global route       +20.8       0            +5.1      0     
 top_route_3         GDS, full          -5.3        -9.7         +1.8      0           0, pass    24,484 (GR)    RTL lookup and M7 buses closed most of
                     sign-off                                                                                    setup; ECO, clock pin, drop and views
                                                                                                                 left open
+top_route_4         GDS, full          +0.3        0            +1.6      0           0, pass    25,002 (GR)    ECO on (held wires); registers off the
+                    sign-off                                                                                    trunk; setup, slew, clock slew and
+                                                                                                                levels pass; port skew (north margin
+                                                                                                                late) and the channel's drop open
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -10,54 +10,54 @@ ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![Top after routing](runs/top_route_3.png)
+![Top after routing](runs/top_route_4.png)
 
-*The routed top (`runs/top_route_3.rst`): lanes 0 to 3 in the north row,
+*The routed top (`runs/top_route_4.rst`): lanes 0 to 3 in the north row,
 4 to 7 mirrored in the south row, the top's logic in the spine between them,
 and the stream and output buses (pink) running on M7 straight over lanes 1, 2,
 5 and 6 to the port registers and buffers in the north and south margins.*
 
 ## Status
 
-The **lane is signed off**: `signoff run signoff/fsed_lane.toml` gives SIGNOFF
-PASS (`runs/lane_signoff_2.rst`); it did not change here. The **top is not
-signed off**. Its flow of commit 51e712d takes it to GDS with the lanes
-merged, and its whole `signoff run` (`runs/top_route_3.rst`) passes every
-check but five. The `levels` check fails because the lane's sign-off report
-predates the top's RTL change (the lane's design files include the top's);
-the lane's `signoff run` was not repeated. The other four are rows in
-`signoff/pending`: setup misses by 5.3 ps on
-3 endpoints, 20 pins exceed the slew limit and one scan input has no buffer,
-one clock pin's slew and one port register's skew are over, and the static
-drop on VDD is 1.69% against 1.6%. The project's flat timing fails too. The
-levels were built by the committed targets run in turn (`make top-route
-top-final` on the lane of the previous build, then `signoff run --record`
-and the own checks), not by one `make signoff` from a clean checkout, which
-has not been run on this commit. Figures below come from commit 51e712d (top
-flow) and d9d3056 (lane), and the runs named beside them.
+The **lane is signed off**: `signoff run signoff/fsed_lane.toml --record`
+gives SIGNOFF PASS with the current workload (`runs/top_route_4.rst`, lane
+of commit d9d3056, unchanged since `runs/lane_signoff_2.rst`). The **top is
+not signed off**. The flow of commit 40b5b9a takes it to GDS with the lanes
+merged and the ECO on, and its whole `signoff run --record`
+(`runs/top_route_4.rst`) passes every check but two, `clocks` and `ir`, which
+stand in `signoff/pending`: the north margin's output registers are clocked
+up to 56.3 ps after the port registers' mean (limit 50), and the clock
+channel's rows drop 5.0% (limit 1.6), because that run's grid left them
+without M6 pairs. Commit fe9eaab restores those pairs; no top has been
+signed off with it. Every own check passes on that build, flat timing
+included. The levels were built by the committed targets run in turn (`make
+lane-final lane-views`, `make top-final`, then `signoff run --record` and
+`make own-checks`), not by one `make signoff` from a clean checkout, which
+has not been run. Figures below come from commit 40b5b9a (top flow),
+d9d3056 (lane) and the runs named beside them.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design) | | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | **-5.3 ps**, 3 endpoints (TNS -9.7 ps) | `runs/top_route_3.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +1.8 ps | `runs/top_route_3.rst` |
-| Slew | Liberty limits | met | **20 pins over 320 ps at SS**, worst 364 ps | `runs/top_route_3.rst` |
-| Port buffers | a buffer at each port | met | **`scan_in[68]` without one** | `runs/top_route_3.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 34 ps | **129.2 ps at one pin** | `runs/top_route_3.rst` |
-| Port-register skew | at most 50 ps | met | **59.5 ps at one register** | `runs/top_route_3.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **1.69% VDD**, VSS met | `runs/top_route_3.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_3.rst` |
-| Power (workload) | reported | 38.4 mW | 317.4 mW | `runs/top_route_3.rst` |
-| Equivalence, gate-level simulation, RTL checks | pass | pass | pass | `signoff run` |
+| Setup at SS, routed and extracted | met | +5.3 ps | +0.3 ps | `runs/top_route_4.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +1.6 ps | `runs/top_route_4.rst` |
+| Slew and capacitance | Liberty limits | met | met | `runs/top_route_4.rst` |
+| Port buffers | a buffer at each port | met | met | `runs/top_route_4.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 34 ps | met | `runs/top_route_4.rst` |
+| Port-register skew | at most 50 ps | met | **56.3 ps at SS**, 136 of 1,363 north-margin registers over | `runs/top_route_4.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **5.01% VDD, 4.94% VSS** in the clock channel; spine 0.97% and 1.06% | `runs/top_route_4.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_4.rst` |
+| Power (workload) | reported | 38.3 mW | 317.3 mW | `runs/top_route_4.rst` |
+| Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 24,484 at global route (18,627 synthesized) | `runs/top_place_5.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,002 at global route (18,627 synthesized) | `runs/top_route_4.rst` |
 | Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
 | SLVT share | at most 25% | 14.0% | 0% | `make top-targets` |
 | Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` |
 | Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` |
 | Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (synthesized netlist) | `make four-state` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | **fails**: setup -5.3 ps (as sign-off), 15 classes across the lanes' edge outside 10 ps | `make flat-timing` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass: setup +0.3 ps, hold +1.6 ps, every class within 0.7 ps | `make flat-timing` |
 | Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
@@ -66,27 +66,19 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Top setup, -5.3 ps on the release decision (pointer to `tag_in_use`), and
-  the 20 slew misses on the input buffers' nets from the south margin: the
-  ECO after detailed routing would mend both but is off (`TOP_ECO=0`) until
-  its reroute keeps the wires of threshold-voltage swaps.
-- `scan_in[68]`: the top's chains are stitched after the port buffering, so
-  their `scan_in` ports need a buffer of their own, as their `scan_out` ports
-  now have.
-- Clock-pin slew at `u_regs.response_data[8]` and the port skew of
-  `u_dispatch.bc_sel[4]`.
-- Static drop on VDD, 1.69%: the worst point is a spine cell whose drop lies
-  mostly in the spine's rails and M5 straps.
-- Flat timing: on this build, paths across the lanes' edge differ from flat
-  timing by up to 58 ps, because the lane's views took input checks at 0 ps
-  of slew without the lane's derates and gave one late clock-to-output
-  table, and the check dropped the coupling of nets stitched at the lanes'
-  pins. Commit 701040c writes the views with arcs measured in the lane and
-  mends the stitching; on copies of the previous build every class then
-  agrees within 1.3 ps. No top has been built with those views yet.
-- The stage report's setup at global route is taken from placement
-  parasitics and differs from the flow's own figure (-60.8 against +20.8 ps);
-  neither followed the routed figure on the previous run.
+- Port skew: the north margin's branches leave the spine on one unbuffered
+  wire of about 100 um across the north lanes, whose channels have no rows
+  for repeaters, and arrive about 45 ps after the spine's leaves. The tree
+  builder does not balance that wire, and feeding those branches one stage
+  earlier moved them by 11 ps only. Rows for repeaters in a north channel
+  would change the floorplan and need a review first.
+- Static drop: the grid of commit fe9eaab (channel pairs back, two spine
+  pairs over the pin rows kept) has not been signed off.
+- A clean `make signoff` (about five and a half hours here) has not been run.
+- Global route reads setup 26 to 42 ps better than extraction on the last
+  two runs (+23.6 ps against -18.7 ps on `runs/top_route_4.rst`); the flow
+  repairs with 30 ps of margin and the ECO mends the rest.
+- One top mutant survives (lane ingress `err1`, masked at the top's ports).
 - The four-state reset check reads the top's synthesized netlist, since
   Icarus does not parse the top's RTL; the lane's runs on its RTL and netlist.
 
