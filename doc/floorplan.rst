@@ -359,7 +359,10 @@ the lane's timing view, so that the registers of both levels are clocked
 together. Flat timing of both levels checks this. Every register of the top
 hangs on a leaf buffer of the tree. A register that the tree builder leaves
 alone on a branch of the H-tree, with a long wire and an early edge, is moved
-to the nearest leaf buffer of its clock after the tree is built.
+to the nearest leaf buffer of its clock after the tree is built. The
+branches that reach the north margin cross a lane on one unbuffered wire of
+about 100 um, since the north channels have no rows. Every branch that does
+not, and every lane clock pin, gets one more buffer stage to match.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register

@@ -122,9 +122,22 @@ clock tree's own estimate of the next build gives the north margin 559 ps
 against 509 ps in the spine). Feeding the north branches one stage
 earlier, on a scratch copy of this build's tree with placement parasitics,
 moved the north's mean by only 11 ps and the south margin's registers
-earlier too, so it was not kept. Rows for
-repeaters in a north channel, as in the south clock channel, would change
-the floorplan and need a review first.
+earlier too, so it was not kept, and feeding each distant leaf buffer one
+stage earlier made the north margin later still (570 ps), since the
+upstream net then carried the long wire. The remedy now in the flow
+works the other way: every branch that does not cross a lane, and
+every lane clock pin, gets one more buffer stage. On the fifth build's
+placement, with the tree's own estimate, it gave:
+
+===================  ==================  ==================
+Registers            without (ps)        with the stage (ps)
+===================  ==================  ==================
+north margin         537 to 572 (559)    537 to 572 (559)
+south margin         495                 518
+spine                493 to 525 (509)    506 to 543 (528)
+===================  ==================  ==================
+
+It has not been routed or signed off.
 
 Drop. The two new M6 pairs cut the spine's worst drop from 1.69% to 0.97%
 (VDD) and 1.06% (VSS). The grid of this run gave the spine five pairs and

@@ -98,6 +98,74 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 943 "cts_post: $rehung registers moved from the trunk to leaf buffers"
 
+# branches across the lanes
+# A branch that reaches a margin beyond a lane does so on one unbuffered wire
+# of about 100 um, since the channels there have no rows, and the tree
+# builder does not balance that wire: on the fourth top the north margin's
+# output registers were clocked up to 56 ps after the port registers' mean
+# (limit 50). Every other branch, and every lane's clock pin, gets one more
+# buffer stage instead. A branch counts as crossing when one of its leaf
+# buffers stands 60 um or more from it. On the fifth top's tree, estimated
+# with placement parasitics, the stage moved the spine's mean from 509 to
+# 528 ps against the north margin's 559 ps.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc add_clock_stage {inst name} {
+  set block [ord::get_db_block]
+  set pin [$inst findITerm A]
+  set source [$pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set crossing {}
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set driver [clock_driver [[$inst findITerm A] getNet]]
+  if {$driver eq "" || ![regexp {^clkbuf_\d+_\d+_\d+_} [$driver getName]]} {
+    continue
+  }
+  dict set branches [$driver getName] $driver
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) >= 60 * $dbu} {
+    dict set crossing [$driver getName] 1
+  }
+}
+set stages 0
+dict for {name driver} $branches {
+  if {![dict exists $crossing $name]} {
+    add_clock_stage $driver "clkstage_$name"
+    incr stages
+  }
+}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] eq "fsed_lane"} {
+    add_clock_stage [$block findInst "clkbuf_[$lane getName]"] "clkstage_[$lane getName]"
+    incr stages
+  }
+}
+global_connect
+utl::info FLW 944 "cts_post: $stages clock stages added, [dict size $crossing] of [dict size $branches] branches cross a lane"
+
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1

@@ -69,9 +69,11 @@ is `runs/runs.rst`.
 - Port skew: the north margin's branches leave the spine on one unbuffered
   wire of about 100 um across the north lanes, whose channels have no rows
   for repeaters, and arrive about 45 ps after the spine's leaves. The tree
-  builder does not balance that wire, and feeding those branches one stage
-  earlier moved them by 11 ps only. Rows for repeaters in a north channel
-  would change the floorplan and need a review first.
+  builder does not balance that wire. The flow now gives every other branch
+  and every lane clock pin one more buffer stage; on the fifth build's
+  placement, with the tree's own estimate, that brought the spine's mean to
+  within 31 ps of the north margin's (509 to 528 ps against 559 ps). It has
+  not been routed or signed off.
 - Static drop: the grid of commit fe9eaab (channel pairs back, two spine
   pairs over the pin rows kept) has not been signed off.
 - A clean `make signoff` (about five and a half hours here) has not been run.
