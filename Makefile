@@ -42,16 +42,25 @@ withdrawn: lane-synth top-synth
 
 # Every level from RTL to GDS, lane first, each signed off, then the project's
 # own checks. The top is made in a make of its own, which finds the lane's
-# views. Every step runs, and the target fails if any failed.
+# views. The lane's sign-off runs beside the top's flow, and the own checks
+# beside the top's sign-off (8 + 6 and 8 + 4 threads); each writes its own
+# log, printed once it ends. Every step runs, and the target fails if any
+# failed.
 SIGNOFF_JOBS ?= 8
+LANE_SIGNOFF_JOBS ?= 6
 
 signoff:
-	@status=0; \
+	@mkdir -p build/logs; status=0; \
 	$(MAKE) lane-final lane-views || exit 1; \
-	signoff run signoff/fsed_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) top-final || exit 1; \
-	signoff run signoff/fsed_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/fsed_lane.toml -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) top-final; top=$$?; \
+	wait $$lane || status=1; \
+	cat build/logs/signoff_lane.log; \
+	[ $$top -eq 0 ] || exit 1; \
+	signoff run signoff/fsed_top.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
+	wait $$top || status=1; \
+	cat build/logs/signoff_top.log build/logs/own_checks.log; \
 	exit $$status
 
 # each runs, and the target fails if any failed

@@ -119,7 +119,7 @@ second entry, and a copy with the fault in every lane passed every run). The ben
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each, then `make own-checks` |
+| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each (the lane's beside the top's flow), and `make own-checks` beside the top's `signoff run`; logs in `build/logs` |
 | `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
