@@ -137,8 +137,9 @@ It is set after the first synthesis to the value nearest 20,000 lane cells
 among the values (2 to 4) whose workload run, with out-of-order tags across the
 whole window, meets 5.0 cycles per line. If the chosen lane is still far from
 20,000 cells, the cell estimate is corrected and the design is neither padded
-nor cut. The value stands in the package ``fsed_pkg``, and ``WINDOW``,
-``CONFIG`` and the bench follow it.
+nor cut. Only 4 meets the rate (chapter Verification, section Workload), and
+the measured counts are given under Cell count. The value stands in the
+package ``fsed_pkg``, and ``WINDOW``, ``CONFIG`` and the bench follow it.
 
 Table memories
 --------------
@@ -287,9 +288,49 @@ which leaves about 260 ps and 170 ps of the 970 ps. In RVT stage 2 comes to
 about 1,050 ps (1,103 ps derated) and fails, so the lane's state path is built
 in LVT. SLVT is held to at most 25% of the cells at each level.
 
-The cell budget is 20,000 cells a lane and 15,500 at the top, about 176,000 in
-all. The static IR budget is 0.4% in the lane and 1.6% at the top (chapter
+The static IR budget is 0.4% in the lane and 1.6% at the top (chapter
 Floorplan).
+
+Cell count
+----------
+
+The plan estimated 20,000 cells a lane and 15,500 at the top, about 176,000 in
+all. The measured counts below replace that estimate. Standard cells are
+counted with tie cells and without taps, fill and decap cells, which are listed
+apart. The macros are counted apart, and the lane instances are not cells of
+the top. Synthesized counts are those of the synthesis reports, and routed
+counts those of the final databases of the run records Lane sign-off 2 and Top
+routing 4.
+
+=========================  ===========  ========  ========  ============  ======
+Level                      Synthesized  Routed    Taps      Fill and      Macros
+                                                            decap
+=========================  ===========  ========  ========  ============  ======
+``fsed_lane``, each        12,321       16,048    2,198     21,982        8
+``fsed_top``, own cells    18,627       25,004    3,355     106,953       0
+block, 8 lanes and top     117,195      153,388   20,939    282,809       64
+=========================  ===========  ========  ========  ============  ======
+
+The lane stays well below its estimate even with ``LINE_BUFFERS`` at 4, the
+largest value allowed, because its logic besides the 3,601 flip-flops and 132
+clock gates synthesizes to 8,588 cells, about half of the 16,604 estimated in
+the chapter Floorplan, section Lane outline. The flow then adds mostly hold
+buffers in the lane and repair buffers on the top's long spine and M7 nets,
+and the top's synthesized count is over its estimate in part because of the
+three-entry input buffer (826 flip-flops) that the design review added.
+
+=====================================  ==========  ==========
+Cells the flow adds or removes         Lane        Top
+=====================================  ==========  ==========
+hold buffers                           2,508       399
+clock tree                             701         225
+port buffers                           592         942
+repair buffers                         833         6,673
+tie cells                              40          0
+scan buffers and gates of the top      0           24
+buffers and tie cells of synthesis     -947        -1,886
+**net**                                **+3,727**  **+6,377**
+=====================================  ==========  ==========
 
 RTL freeze
 ----------

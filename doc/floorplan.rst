@@ -194,8 +194,8 @@ APB, ``irq``, scan and ``test_mode``        west    231    spine edge, from its 
 **total**                                           1,047
 ==========================================  ======  =====  =========================================  =====
 
-The stream pins stand three M7 tracks apart at x = 180 to 267 um, and the
-output pins at 156 to 320 um, with bit ``k`` of ``out0_data`` and
+The stream pins stand three M7 tracks apart at x = 181.6 to 257.8 um, and the
+output pins at 155.9 to 300.0 um, with bit ``k`` of ``out0_data`` and
 ``out1_data`` side by side. Both groups are centred between the pin rows of
 the lanes beside them and skip the M7 supply straps, which cross the margins
 to the die's edge. The buses run from the spine to their pins straight over

@@ -20,12 +20,13 @@ releases lines in tag order, the output crossbar with its credit counters, and
 an APB3 port through which firmware writes the tables into all lanes while the
 other set stays in use.
 
-At full size the block has 64 macros and, by the cell estimate, about 176,000
-placed cells (20,000 in each lane and 15,500 at the top). It is built in ASAP7
-with OpenROAD-flow-scripts. The lanes stand in two rows of four around a
-central spine, in an outline of about 450 by 275 um (an estimate until the
-lane's outline is fixed). Lanes route on M2 to M6, the top adds M7, and M8 and
-M9 carry power.
+At full size the block has 64 macros and 153,388 standard cells after routing
+(16,048 in each lane and 25,004 at the top, without taps, fill and decap
+cells), against the plan's estimate of about 176,000. The chapter
+Architecture, section Cell count, gives the counts and the reason. It is built
+in ASAP7 with OpenROAD-flow-scripts. The lanes stand in two rows of four
+around a central spine, in an outline of 425.142 by 267.03 um. Lanes route on
+M2 to M6, the top adds M7, and M8 and M9 carry power.
 
 .. toctree::
    :maxdepth: 2

@@ -3,23 +3,167 @@ Integration
 
 Dhule-FSED is placed once for each memory channel, between the memory
 controller's read path on its south edge and the CXL fabric on its north edge,
-with the APB on its west edge. Its ports, protocols and registers are defined
-in the chapter Interface. The outline and pins are given in the chapter
-Floorplan.
+with the APB on its west edge. It is one hard block of 425.142 by 267.03 um
+that holds its eight lanes. Its ports, protocols and registers are defined in
+the chapter Interface, and its floorplan in the chapter Floorplan. The figures
+below come from the routed top of the run record Top routing 4 and the lane
+of the run record Lane sign-off 2. The top is not signed off, and its two open
+items, the port skew and the static drop, are given below where they apply.
+
+Pins
+----
+
+Every signal pin stands at the die's edge, on M7 along the south and north
+edges and on M4 along the west edge. The east edge has none. Pins are 0.032 by
+0.512 um on M7 and 0.512 by 0.024 um on M4. Places are pin centres, x from the
+die's west edge and y from its south edge. Every bus runs in bit order, with
+bit 0 at the west end of the south and north edges and at the south end of the
+west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 7 7 22 12
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Place (um)
+     - Pitch (um)
+   * - ``in_data``
+     - south
+     - M7
+     - 256
+     - x = 181.584 to 251.664
+     - 0.192
+   * - ``clk``, ``rst_n``
+     - south
+     - M7
+     - 2
+     - x = 213.328, 213.584
+     - 0.256
+   * - ``in_valid``, ``in_ready``, ``in_last``, ``in_active``, ``in_tag``,
+       ``in_set``, ``in_len``, ``in_release``
+     - south
+     - M7
+     - 24
+     - x = 251.856 to 257.808
+     - 0.192
+   * - ``out0_valid``, ``out0_last``, ``out0_err``, ``out0_tag``,
+       ``out0_credit``, ``out0_active``
+     - north
+     - M7
+     - 11
+     - x = 155.856 to 157.776
+     - 0.192
+   * - ``out0_data`` and ``out1_data``, interleaved by bit (``out1_data[k]``
+       east of ``out0_data[k]``)
+     - north
+     - M7
+     - 512
+     - x = 157.968 to 296.400
+     - 0.384 in each bus
+   * - ``out1_valid``, ``out1_last``, ``out1_err``, ``out1_tag``,
+       ``out1_credit``, ``out1_active``
+     - north
+     - M7
+     - 11
+     - x = 296.592 to 300.048
+     - 0.192
+   * - ``apb_paddr``
+     - west
+     - M4
+     - 13
+     - y = 111.420 to 113.724
+     - 0.192
+   * - ``apb_pclk``, ``apb_penable``
+     - west
+     - M4
+     - 2
+     - y = 113.916 to 114.108
+     - 0.192
+   * - ``apb_prdata``
+     - west
+     - M4
+     - 32
+     - y = 114.300 to 120.252
+     - 0.192
+   * - ``apb_pready``, ``apb_presetn``, ``apb_psel``, ``apb_pslverr``
+     - west
+     - M4
+     - 4
+     - y = 120.444 to 121.020
+     - 0.192
+   * - ``apb_pwdata``
+     - west
+     - M4
+     - 32
+     - y = 121.212 to 127.164
+     - 0.192
+   * - ``apb_pwrite``, ``irq``, ``test_mode``, ``scan_en``
+     - west
+     - M4
+     - 4
+     - y = 127.356 to 127.932
+     - 0.192
+   * - ``scan_in``
+     - west
+     - M4
+     - 72
+     - y = 128.124 to 141.756
+     - 0.192
+   * - ``scan_out``
+     - west
+     - M4
+     - 72
+     - y = 141.948 to 155.580
+     - 0.192
+
+The 1,047 pins keep the pitch in each row except where one of the top's M7
+supply pairs crosses it, about every 5.3 um, where the step is 1.6 to 1.92 um.
+``clk`` and ``rst_n`` stand in such a gap between ``in_data[117]`` and
+``in_data[118]``, above the channel between lanes 5 and 6.
+
+The supply pins are the M9 straps, 2 um wide at a 3 um pitch and alternating
+from VSS at x = 2 um, 71 of VSS and 70 of VDD, each across the die's full
+height.
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz, the DDR5-8000 rate at 1:4, and ``apb_pclk`` at 100
 MHz. The two are asynchronous and need no phase relation. In scan shift both
-run at 100 MHz. ``clk`` enters in the middle of the south edge and ``apb_pclk``
-at the west end of the spine. Both clocks must run while a reset is asserted,
-because the resets in the block act on clock edges.
+run at 100 MHz. ``clk`` enters in the middle of the south edge and
+``apb_pclk`` at the west end of the spine (section Pins). Both clocks must
+run while a reset is asserted, because the resets in the block act on clock
+edges.
 
-The port budgets are those of the specification. They count from the clock's
-mean arrival at the block's registers, and the chip's clock tree must therefore
-deliver ``clk`` to the pin earlier by the block's insertion delay, as given in
-its timing views.
+The port budgets count from the mean clock arrival at the top's own
+registers, so the chip's clock tree must deliver ``clk`` to the pin earlier
+by that insertion delay. The arrivals below were measured at SS (0.63 V,
+100 C) in ``func``, on the routed top with its extracted parasitics, the
+lanes timed flat on their own parasitics. Each is taken midway between the
+early and the late arrival, which differ by the 5% derates.
+
+=====================================  ======  ==========  ================
+Registers                              Count   Mean (ps)   Range (ps)
+=====================================  ======  ==========  ================
+top, ``clk``                           2,714   468.4       434.6 to 524.8
+lanes, ``clk``                         28,808  430.4       374.9 to 485.1
+top, ``apb_pclk``                      82      70.0        69.0 to 71.4
+=====================================  ======  ==========  ================
+
+The lanes' means run from 396.5 ps (lane 6) to 458.2 ps (lane 4), and their
+clock pins see the edge at 165.4 to 225.9 ps. The output registers in the
+north margin are the latest of the top's (mean 501.9 ps, up to 524.8 ps), up
+to 56.4 ps after the top's mean, against the specification's 50 ps of port
+skew. That miss is open.
+
+Port budgets
+------------
+
+The port budgets are those of the specification. Each counts from the mean
+clock arrival at the top's registers given above.
 
 ===========================================  ======  ============  ============
 Ports                                        Edge    Input delay   Output delay
@@ -31,15 +175,21 @@ Ports                                        Edge    Input delay   Output delay
 every port in ``shift``                      all     4.0 ns        4.0 ns
 ===========================================  ======  ============  ============
 
+The minimum delay of every port is 0, from the same reference. ``rst_n`` and
+``apb_presetn`` are asynchronous and have no budget, since each enters
+through a reset synchronizer.
+
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB bridge. Each must
-be held low for at least the minimum length given in the chapter Interface,
-with both clocks running. At power-up both are asserted together and may be
-released in either order. Until the core domain is out of reset, each APB
-transfer ends with ``apb_pslverr``. Firmware therefore releases ``rst_n`` first
-or retries.
+be held low for at least four ``apb_pclk`` periods (40 ns, or 40 ``clk``
+cycles), with both clocks running. The chapter Clocks, resets and test,
+section Minimum reset length, derives that length. At power-up both are
+asserted together and may be released in either order. While the core domain
+is in reset, and for up to four ``apb_pclk`` cycles after ``rst_n`` rises,
+each APB transfer ends with ``apb_pslverr``. Firmware therefore releases
+``rst_n`` first and waits, or retries.
 
 A core reset alone loses the lines not yet released. The tables are kept and
 need no reload, but the memory controller must issue the reads of the lost
@@ -50,19 +200,35 @@ firmware writes it again.
 The sender
 ----------
 
-The memory controller's read path keeps to the rules of the chapter Interface,
-section Compressed stream input, with ``in_release`` as its view of the tag
-window and ``in_active`` as the sign to restart. While firmware loads a table
-set, the sender sends no line of that set. Such a line would wait at the input
-for each table write, and so would the lines behind it.
+The memory controller's read path may send a line with tag ``t`` only while
+``(t - r) mod 64`` is below 32, where ``r`` is the latest ``in_release`` it has
+seen since ``in_active`` rose, and only after the previous line with tag ``t``
+has been released. It must send every tag in turn, since the block waits for a
+missing tag. When ``in_active`` falls, every line not yet released is lost,
+and the sender starts again with a first beat and tag 0 once ``in_active`` is
+high. The rules are complete in the chapter Interface, section Compressed
+stream input. While firmware loads a table set, the sender sends no line of
+that set. Such a line would wait at the input for each table write, and so
+would the lines behind it.
 
 The receivers
 -------------
 
 Channel 0 carries the even tags and channel 1 the odd tags, each to its own
-receiver, which follows the credit rules of the chapter Interface, section
-Output channels. A line with ``outN_err`` high is discarded. A fall of
-``outN_active`` means that the lines not yet released are lost.
+receiver. A credit is one beat. Each channel's counter is 0 after reset and
+counts a credit in each cycle in which ``outN_credit`` and ``outN_active`` are
+both high, and a receiver may hold at most 32 credits outstanding. When
+``outN_active`` falls, the receiver takes back every outstanding credit and
+discards a line of which it has only the first beat, and it may return
+credits again from the first cycle in which ``outN_active`` is high. The rules
+are complete in the chapter Interface, section Output channels. A line with
+``outN_err`` high is discarded.
+
+Registers
+---------
+
+The register map, the table window and the data word of a table write are
+given in full in the chapter Interface, section APB interface.
 
 Loading tables
 --------------
@@ -100,11 +266,35 @@ low.
 Power and layers
 ----------------
 
-The block has one supply, VDD and VSS, on its M9 straps, which run south to
-north, 2 um wide and 1 um apart, with the rails alternating. The static drop
-inside the block is budgeted at 2% of the supply per rail, and the chip's drop
-up to the bump pads adds to it. The block uses all layers up to M9, and no
-chip signal is routed over it.
+The block has one supply, VDD and VSS, on its M9 straps. The static drop
+inside the block is budgeted at 2% of the supply per rail, 0.4% in the lane
+and 1.6% at the top, and the chip's drop up to the bump pads adds to it. The
+block uses all layers up to M9, and no chip signal is routed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - Lane, each
+     - Top, whole block
+   * - Workload power
+     - 38.3 mW, of which 34.6 mW for the eight macros (run record Top
+       routing 4, the lane's recorded sign-off)
+     - 317.3 mW: the eight lanes at 306.7 mW and the top's own cells at
+       10.7 mW (run record Top routing 4)
+   * - Static drop, worst rail
+     - 0.35% (2.4 mV) from the lane's M6 pins (run record Lane sign-off 2)
+     - 5.01% on VDD and 4.94% on VSS in the clock channel's rows, 0.97% and
+       1.06% in the spine (run record Top routing 4)
+
+Power is that of the workload run over its measured window at the typical
+corner, and the drop is judged at the typical corner (0.70 V) with 1.5 mW for
+each macro. Both rest on the macro's typical-only view and are estimates. At
+0.70 V the block draws about 0.45 A. The drops of the two levels add at the
+lanes' pins. The top's drop is over its share in the rows of the clock
+channel, which the grid of that run left without M6 pairs. A grid that
+restores them has not been signed off.
 
 The block is fed through 70 bump pads on the pad layer, 35 for each rail,
 placed as in the chapter Floorplan, section Bumps. The chip's bump layer must
@@ -138,13 +328,16 @@ the restricted-kit set-up, in which the macro set has no ``fakeram_256x64``:
 View                           Contents
 =============================  ==================================================
 GDS                            ``fsed_top`` with the eight lanes, and ``fsed_lane``
-LEF                            abstracts of ``fsed_top`` and ``fsed_lane``
-Liberty                        slow, typical and fast timing views of each level
+LEF                            abstract of ``fsed_lane`` (none of ``fsed_top``)
+Liberty                        slow, typical and fast timing views of
+                               ``fsed_lane`` (none of ``fsed_top``)
 netlist                        final Verilog netlist of each level
-SPEF                           extracted parasitics of each level and corner
+SPEF                           extracted parasitics of each level, one RC corner
 SDC                            constraints of each level for ``func`` and ``shift``
 =============================  ==================================================
 
 For flat timing the chip team reads both levels' netlists, links the top, and
-reads the lane's parasitics once for each lane instance. The sign-off status of
-the views is given in the README.
+reads one flat SPEF in which each lane's nets are joined to the top's at the
+lane pins, as the project's flat timing check writes it. A lane SPEF read once
+for each lane instance leaves the loads behind the lane's ports out of their
+drivers' nets. The sign-off status of the views is given in the README.
