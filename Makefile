@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/fsed_top/top.mk
 include scripts/own_checks.mk
 include scripts/flat.mk
+include flow/handoff.mk
 
 # everything CI runs; the two benches run beside the flow, whose own make
 # steps must stay in order
@@ -41,11 +42,11 @@ withdrawn: lane-synth top-synth
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard build/fsed_*/results/1_synth.v build/fsed_*/results/6_final.v build/fsed_*/results/6_final.gds)
 
 # Every level from RTL to GDS, lane first, each signed off, then the project's
-# own checks. The top is made in a make of its own, which finds the lane's
-# views. The lane's sign-off runs beside the top's flow, and the own checks
-# beside the top's sign-off (8 + 6 and 8 + 4 threads); each writes its own
-# log, printed once it ends. Every step runs, and the target fails if any
-# failed.
+# own checks and the hand-off views. The top is made in a make of its own,
+# which finds the lane's views. The lane's sign-off runs beside the top's
+# flow, and the own checks and then the hand-off beside the top's sign-off
+# (8 + 6 and 8 + 4 threads); each writes its own log, printed once it ends.
+# Every step runs, and the target fails if any failed.
 SIGNOFF_JOBS ?= 8
 LANE_SIGNOFF_JOBS ?= 6
 
@@ -59,8 +60,9 @@ signoff:
 	[ $$top -eq 0 ] || exit 1; \
 	signoff run signoff/fsed_top.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
+	$(MAKE) handoff HANDOFF_THREADS=4 > build/logs/handoff.log 2>&1 || status=1; \
 	wait $$top || status=1; \
-	cat build/logs/signoff_top.log build/logs/own_checks.log; \
+	cat build/logs/signoff_top.log build/logs/own_checks.log build/logs/handoff.log; \
 	exit $$status
 
 # each runs, and the target fails if any failed

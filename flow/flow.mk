@@ -203,19 +203,21 @@ $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.in $(if $(wildcard $(LANE_RESULT
 lane-final: $(LANE_STAMPS)/final.done
 
 # views for the top: the abstract and a timing model at each corner, each
-# corner in its own session
+# corner in its own session, in the flow's mode (both)
 LANE_VIEWS := $(LANE_DIR)/views
+LANE_VIEW_ENV = KIT_DIR=$(KIT_DIR) VIEW_CELL=fsed_lane VIEW_MODE=both VIEW_DIR=$(LANE_VIEWS) \
+  VIEW_MACRO_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib VIEW_DB=$(LANE_RESULTS)/6_final.odb \
+  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_lane.sdc
 
 $(LANE_STAMPS)/views.in: FORCE $(LANE_STAMPS)/final.done
 	@$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef constraints/fsed_lane.sdc \
-	  flow/fsed_lane/views.tcl build/kit/asap7.in
+	  flow/common/views.tcl build/kit/asap7.in -- $(LANE_VIEW_ENV)
 
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.in
 	@mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
-	  KIT_DIR=$(KIT_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_lane.sdc \
-	    $(LANE_OPENROAD) flow/fsed_lane/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 \
+	  $(LANE_VIEW_ENV) VIEW_CORNER=$$corner \
+	    $(LANE_OPENROAD) flow/common/views.tcl > $(LANE_DIR)/logs/views_$$corner.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	touch $@

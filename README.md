@@ -120,6 +120,7 @@ second entry, and a copy with the fault in every lane passed every run). The ben
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each (the lane's beside the top's flow), and `make own-checks` beside the top's `signoff run`; logs in `build/logs` |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, view, SDC read-back and withdrawn-macro checks and a manifest |
 | `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
