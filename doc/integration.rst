@@ -321,20 +321,48 @@ M9 has 0.4 ohm a square, so the drop rises quickly with fewer or smaller pads.
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout with the installed tools and
-the restricted-kit set-up, in which the macro set has no ``fakeram_256x64``:
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff``, with the installed tools and the restricted-kit
+set-up, in which the macro set has no ``fakeram_256x64`` (``make kit``).
+``make signoff`` runs it after both levels are built. A manifest lists every
+file with its size, SHA-256 and the command that made it.
 
-=============================  ==================================================
-View                           Contents
-=============================  ==================================================
-GDS                            ``fsed_top`` with the eight lanes, and ``fsed_lane``
-LEF                            abstract of ``fsed_lane`` (none of ``fsed_top``)
-Liberty                        slow, typical and fast timing views of
-                               ``fsed_lane`` (none of ``fsed_top``)
-netlist                        final Verilog netlist of each level
-SPEF                           extracted parasitics of each level, one RC corner
-SDC                            constraints of each level for ``func`` and ``shift``
-=============================  ==================================================
+=======  ==============================  ==========================================  ==========================================
+View     Files                           Made by                                     Checked by
+=======  ==============================  ==========================================  ==========================================
+GDS      ``fsed_lane.gds``,              the final GDS of each level; the top's      top: the eight lane instances hold the
+         ``fsed_top.gds``                has the lanes' layout merged                lane's own layout, and no cell is empty
+                                                                                     except the table macro; both: no
+                                                                                     withdrawn macro
+LEF      ``fsed_lane.lef``,              ``write_abstract_lef`` in the slow          lane: the top's flow is built on it; the
+         ``fsed_top.lef``                session of the views script                 top's abstract is not checked
+Liberty  ``LEVEL_slow.lib``,             the views script, one OpenROAD session      lane: flat timing (``make flat-timing``);
+         ``LEVEL_typical.lib``,          for each corner, from the level's SDC       top, slow corner: every port slack within
+         ``LEVEL_fast.lib``              without its driving cell, with measured     5 ps of the routed netlist's with its
+                                         arcs; the lane in mode ``both``, the top    SPEF
+                                         in ``func``
+netlist  ``fsed_lane.v``,                the final netlist of each level; the top    no withdrawn macro; linked by the SDC
+         ``fsed_top.v``                  instantiates ``fsed_lane`` eight times      sessions
+SPEF     ``fsed_lane.spef``,             the final extraction of each level          read by the SDC sessions and the view
+         ``fsed_top.spef``                                                           check
+SDC      ``LEVEL_func.sdc``,             each level's constraints resolved for the   read back alone in OpenSTA on the
+         ``LEVEL_shift.sdc``             mode with the clock tree built              netlist and SPEF, with the same worst
+                                                                                     setup and hold slack
+=======  ==============================  ==========================================  ==========================================
+
+The kit has one set of extraction rules, so each level has one SPEF, which
+serves every corner. The top's Liberty covers ``func`` only, and ``shift`` is
+timed flat from the netlists, the SPEF and ``fsed_top_shift.sdc``. Each
+Liberty is written in a session of its own, because with several corners
+loaded the fast view takes the slow clock-to-output delay, which hides hold
+misses at the chip level. The table macro has only a typical view with
+derates, so every view that contains it is an estimate at the slow and fast
+corners.
+
+On the top of the run record Top routing 4, the top's slow view gave every
+port slack within 2.57 ps of the routed netlist's (1.92 ps at the fast
+corner, run by hand). The check fails on a view whose ``in_valid`` setup
+table was raised by 25 ps.
 
 For flat timing the chip team reads both levels' netlists, links the top, and
 reads one flat SPEF in which each lane's nets are joined to the top's at the
