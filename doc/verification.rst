@@ -42,8 +42,7 @@ sign-off configuration takes its activity from ``dut.u_lane0`` in the same
 bench.
 
 Each run ends with ``BENCH PASS`` when no check failed, and a watchdog fails a
-run that hangs. All runs together take less than 40 s of simulation, because
-gate simulation and mutants repeat them.
+run that hangs.
 
 =============================  ====================================================================================
 Run                            Stimulus and checks
@@ -52,8 +51,10 @@ Run                            Stimulus and checks
                                credit gaps of the section Workload. Prints ``FIGURE cycles_per_line`` and the
                                window of the measurement, which is the activity for power. Malformed streams, bit
                                counts of 10 to 15 and ECC cases follow the measured window, with prompt credits.
-``+test=latency +seed=2``      One line at a time, one and two beats, both sets. Prints ``FIGURE latency_cycles``,
-                               the largest latency seen.
+``+test=latency +seed=2``      64 lines, one at a time, so that each lane and channel gets a line of one and of
+                               two beats in each set. Prints ``FIGURE latency_cycles``, the largest latency seen,
+                               where it occurred, and the worst of each combination. A line above the
+                               specification's 43 cycles, or a combination without a line, fails.
 ``+test=tables +seed=3``       Rewrites of the idle set during traffic, writes to the set in use, a write swept
                                over every cycle around a line's acceptance, a new table in set 1, and a write
                                behind a lone line of its set in every lane and buffer. Each line decodes with a
@@ -90,8 +91,48 @@ of every lane. The sender holds each line's header on the idle cycles after it
 and the sets alternate, so the header in the cycle before a line's first beat
 names the other set.
 
+In the latency run, a line alone in the block goes to the next lane in
+round-robin order, so the testbench numbers the lanes in the order of dispatch
+since the core reset. The chapter Architecture does not fix the first lane after
+reset. The testbench takes it as lane 0, which is where the RTL sends it (the
+last choice resets to lane 7), because no port shows which lane decoded a line.
+Lines sent one at a time in tag order keep tag and lane in step, so lanes 0, 2,
+4 and 6 would only ever release on channel 0. Two parked lines break the step.
+Each is sent with the tag 16 places ahead of the next one, takes a lane without
+taking the next tag, and waits done in the scoreboard until the pointer reaches
+it. The 16 lines in between therefore meet the other channel on every lane. A
+parked line is not timed and delays no other line. At seed 2 every one of the 64
+combinations of lane, channel, length and set gives 42 cycles, the latency of
+the chapter Architecture, section Pipeline and latency.
+
 The two figures become ``bench_cycles_per_line`` and ``bench_latency_cycles``,
 whose bounds are the goals of the top's limits file.
+
+Gate simulation and mutants repeat every run, so sign-off aims at 40 s for all
+of them. The ten runs simulate 300 us together, and the simulator covers about
+10 us of it each second on a free core, less on a busy machine. APB transfers
+take most of the time, because each one waits for the core and a table write
+takes about 60 ns. The workload run writes all of table A and half of set 1 for
+its error lines, the reset sweep makes five transfers in each of its 195 steps,
+and the ECC run rewrites entries for each codeword bit. The times below are
+from one sign-off run of the top, with other jobs loading the machine to about
+10 on 15 cores.
+
+=========================  =========  =========
+Run                        Simulated  Wall time
+=========================  =========  =========
+``workload``               83 us      9.9 s
+``reset_sweep``            64 us      6.0 s
+``tables``                 40 us      5.0 s
+``ecc``                    34 us      5.0 s
+``registers``              17 us      2.5 s
+``tags``                   16 us      1.8 s
+``reset_traffic``          13 us      2.3 s
+``latency``                11 us      1.4 s
+``credits``                11 us      1.4 s
+``reset_load``             11 us      1.3 s
+All                        300 us     36.5 s
+=========================  =========  =========
 
 Workload
 --------
@@ -195,6 +236,24 @@ decks       drc, lvs                                             On each level's
 project     lock, rebuilt, levels, goals, faults, record         ``goals`` holds the two bench figures.
 ==========  ===================================================  ===================================================
 
+The top's mutant draw leaves one survivor, ``err1`` of ``u_lane0.u_ingress``
+stuck at 0, which is the header-error flag of the lane's second ingress entry.
+No port of the top can show it. The flag holds the ``bc_err`` sent with the
+line's first beat, which is the input buffer's header check. The scoreboard
+takes the same header check into the tag's stream error bit when it allocates
+the tag, and the lane's ``st_err_stream`` can only set that bit, not clear it.
+A line with a header fault therefore carries ``err`` from its allocation on,
+whatever its lane reports, and for every other line the flag is 0. Nothing else
+reads ``st_err_stream``, and ``outN_err``, ``STATUS.STREAM_ERR``, ``apb_prdata``
+and ``irq`` all follow the scoreboard's bit. The fault is visible only at the
+lane's own ``st_err_stream``, which no testbench observes, because the lane is
+tested where it stands in the top. The stimulus is present, since the workload
+run sends sixteen header-fault lines in a row through both ingress entries of
+every lane. The masking follows from the RTL of the dispatch and the scoreboard
+and has not been proved. Sign-off's own proof does not finish on the whole top
+within its time limit, so the mutant is counted as a survivor, within the
+check's bars.
+
 CI runs ``signoff run --only lock,design,bench`` on both levels at each
 landing, adding mutants from the first landing whose bench passes and coverage
 from RTL freeze. It also runs ``signoff run --early`` on each level, the lane
@@ -221,8 +280,13 @@ four-state reset              Icarus simulation from an all-unknown state. After
                               ``in_active``, ``in_release``, ``outN_valid``, ``outN_last``,
                               ``outN_err``, ``outN_tag``, ``outN_active``, ``apb_pready``,
                               ``apb_pslverr``, ``irq``, ``scan_out``) may be unknown. The lane runs on
-                              its RTL and its netlist. Icarus cannot elaborate the top's RTL (variable
-                              indices into packed arrays), so the top runs on its synthesized netlist.
+                              its RTL and its netlist, the top on its RTL. Icarus cannot elaborate
+                              ``fsed_dispatch`` and ``fsed_output`` (assignments through variable
+                              indices into packed arrays of arrays), so these two run as Yosys
+                              elaborates their RTL (``read_slang`` and ``proc``, nothing mapped) and
+                              every other module as written. In those two an unknown select makes
+                              every differing bit unknown, as in a netlist. The top also runs on its
+                              synthesized netlist.
 flat timing                   OpenSTA on both levels' final netlists with one flat SPEF, in which each
                               lane's parasitics are joined to the top's at the lane pins, at every
                               corner and mode. It compares each class of path (inside a lane, across

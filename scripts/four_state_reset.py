@@ -45,11 +45,39 @@ def build(sources, top, binary, log, timeout):
     return run(command, log, timeout)
 
 
+def failing_files(log, files):
+    """RTL files that Icarus reports errors in."""
+    named = set()
+    for line in log.read_text(errors="replace").splitlines():
+        match = re.match(r"(\S+?):\d+: error:", line)
+        if match:
+            named.add(Path(match.group(1)).resolve())
+    return [path for path in files if path.resolve() in named]
+
+
+def translate(files, failing, out_dir, timeout):
+    """Writes the modules of the failing files as Yosys elaborates them (read_slang and proc, nothing mapped)."""
+    if shutil.which("yosys") is None:
+        raise CheckError("yosys not found")
+    modules = []
+    for path in failing:
+        modules += re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M)
+    if not modules:
+        raise CheckError("no module in " + " ".join(str(path) for path in failing))
+    translated = out_dir / "translated.v"
+    tops = " ".join(f"--top {name}" for name in modules)
+    script = (f"read_slang {' '.join(str(path) for path in files)} {tops}; "
+              f"select {' '.join(modules)}; write_verilog -noattr -selected {translated}")
+    run(["yosys", "-q", "-p", script], out_dir / "yosys_translate.log", timeout)
+    return modules, translated
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--source", choices=("auto", "rtl", "netlist"), default="auto",
-                        help="auto takes the RTL when Icarus can build it, else the synthesized netlist")
+                        help="auto takes the RTL, with the modules that Icarus cannot elaborate taken from Yosys, "
+                             "else the synthesized netlist")
     parser.add_argument("--netlist", action="append",
                         help="netlist to simulate instead of the synthesized ones (repeat for the lane)")
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/ (default: the repository)")
@@ -82,19 +110,34 @@ def check(args, level, out_dir):
             raise CheckError(f"no file {path}")
     binary = out_dir / "four_state.vvp"
 
+    # Icarus 13 cannot elaborate assignments through variable indices into packed arrays of arrays. The modules
+    # that hold them are simulated as Yosys elaborates their RTL, every other module as written.
     source = None
     if args.source in ("auto", "rtl") and not args.netlist:
+        files = rtl_files(Path(args.rtl_root))
         log = out_dir / "icarus_build_rtl.log"
         try:
-            build(rtl_files(Path(args.rtl_root)) + models + [bench], level["top"], binary, log, args.timeout)
+            build(files + models + [bench], level["top"], binary, log, args.timeout)
             source = f"RTL under {args.rtl_root}"
         except CheckError:
             errors = [line for line in log.read_text(errors="replace").splitlines() if "error" in line]
             first = errors[0] if errors else "no message"
-            if args.source == "rtl":
-                raise CheckError(f"Icarus cannot build the RTL ({len(errors)} errors, first {first})")
-            print(f"four_state: Icarus cannot build the RTL ({len(errors)} errors, first {first}), "
-                  "so the synthesized netlist is simulated")
+            failing = failing_files(log, files)
+            print(f"four_state: Icarus cannot build the RTL ({len(errors)} errors, first {first})")
+            try:
+                if not failing:
+                    raise CheckError("the errors name no RTL file")
+                modules, translated = translate(files, failing, out_dir, args.timeout)
+                kept = [path for path in files if path not in failing]
+                build(kept + [translated] + models + [bench], level["top"], binary,
+                      out_dir / "icarus_build_translated.log", args.timeout)
+                source = f"RTL under {args.rtl_root}, with {', '.join(modules)} as Yosys elaborates them"
+                print(f"four_state: {', '.join(modules)} taken from Yosys (read_slang, proc)")
+            except CheckError as error:
+                if args.source == "rtl":
+                    raise CheckError(f"Icarus cannot build the RTL, nor with the failing modules from Yosys: {error}")
+                print(f"four_state: nor with the failing modules from Yosys ({error}), "
+                      "so the synthesized netlist is simulated")
     if source is None:
         netlists = [Path(path) for path in args.netlist] if args.netlist else [ROOT / path for path in level["netlists"]]
         for path in netlists:

@@ -25,7 +25,8 @@ scan-shift-top:
 
 four-state:
 	status=0; \
-	$(FOUR_STATE) top --out $(OWN_DIR)/four_state_top || status=1; \
+	$(FOUR_STATE) top --source rtl --out $(OWN_DIR)/four_state_top || status=1; \
+	$(FOUR_STATE) top --source netlist --out $(OWN_DIR)/four_state_top_netlist || status=1; \
 	$(FOUR_STATE) lane --out $(OWN_DIR)/four_state_lane || status=1; \
 	$(FOUR_STATE) lane --source netlist --out $(OWN_DIR)/four_state_lane_netlist || status=1; \
 	exit $$status

@@ -63,6 +63,8 @@ module fsed_tb;
   localparam int CREDIT_BUDGET = 3;
   localparam int CREDIT_GAPS = 4;
 
+  localparam int LATENCY_LIMIT = 43;
+
   localparam real APB_PERIOD = 10.0;
   localparam real RESET_MIN = 40.0;
 
@@ -544,6 +546,9 @@ module fsed_tb;
   longint tag_q [64];
   int tag_errors_sent = 0;
   longint lines_accepted = 0;
+  // lines dispatched since the core reset, line n going to lane n mod LANES when it is alone in the block
+  longint dispatched = 0;
+  int exp_lane [64];
   longint first_accept_edge = -1;
 
   // random traffic
@@ -663,6 +668,8 @@ module fsed_tb;
         if (tag_q[t] >= plan_q) plan_q = tag_q[t] + 1;
         make_expected(t, r, send_item.set);
         exp_first_in[t] = edge_index;
+        exp_lane[t] = int'(dispatched % LANES);
+        dispatched++;
         if (trace) $display("trace %0.1f ns cycle %0d: line %0d tag %0d set %0d taken, two %b", $realtime, edge_index,
                             r, t, send_item.set, exp_two[t]);
         lines_accepted++;
@@ -718,6 +725,7 @@ module fsed_tb;
     end
     auto_end = auto_on ? longint'(auto_left) : 0;
     plan_q = auto_end;
+    dispatched = 0;
     sender_idle();
   endfunction
 
@@ -806,6 +814,12 @@ module fsed_tb;
   int latency_max = 0;
   int latency_min = 1000;
   bit latency_on = 1'b0;
+  bit latency_skip [64];
+  int latency_lines = 0;
+  int latency_where [5];
+  // worst and count per lane, channel, beats and set
+  int latency_worst [LANES][2][2][2];
+  int latency_count [LANES][2][2][2];
 
   function automatic logic ch_valid(int c);
     return c == 0 ? out0_valid : out1_valid;
@@ -885,11 +899,25 @@ module fsed_tb;
     end else if (!exp_err[tag]) begin
       check_beat(c, tag, 0, data);
     end
-    if (latency_on) begin
+    if (latency_on && !latency_skip[tag]) begin
       int latency;
+      int lane;
+      int beats;
+      int set;
       latency = int'(edge_index - exp_last_in[tag]);
-      if (latency > latency_max) latency_max = latency;
+      lane = exp_lane[tag];
+      beats = rec_beats(exp_rec[tag]);
+      set = int'(exp_set[tag]);
+      if (latency > latency_max) begin
+        latency_max = latency;
+        latency_where = '{lane, c, beats, set, int'(tag)};
+      end
       if (latency < latency_min) latency_min = latency;
+      if (latency > latency_worst[lane][c][beats-1][set]) latency_worst[lane][c][beats-1][set] = latency;
+      latency_count[lane][c][beats-1][set]++;
+      latency_lines++;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("tag %0d: latency %0d cycles, over %0d", tag, latency, LATENCY_LIMIT));
     end
   endfunction
 
@@ -1545,38 +1573,103 @@ module fsed_tb;
   endtask
 
   // one line at a time, no contention
-  task automatic test_latency();
-    int recs [$];
-    bit sets [$];
-    logic [ENTRIES-1:0] need;
-    need = '0;
-    for (int i = 0; i < 4; i++) begin
-      recs.push_back(i % 2 == 0 ? pick_len(TABLE_A, 1, 32) : pick_len(TABLE_A, 33, 64));
-      sets.push_back(1'b0);
-      need |= entries_of(recs[i]);
-    end
-    // the same four lines of table A again, in other lanes
-    for (int i = 0; i < 20; i++) begin
-      bit set;
-      set = i % 2 == 1;
-      recs.push_back(set ? pick(TABLE_N) : recs[i % 4]);
-      sets.push_back(set);
-      if (i % 5 == 2) begin
-        recs[recs.size() - 1] = pick(TABLE_D);
-        sets[sets.size() - 1] = 1'b1;
+  task automatic wait_out(logic [5:0] tag, int limit);
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0 || send_busy || exp_valid[tag] || second_due[tag[0]]) begin
+      @(negedge clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("latency: tag %0d does not come out", tag));
+        return;
       end
     end
-    load_table(0, TABLE_A, need);
-    load_table(1, TABLE_N, table_need[TABLE_N]);
-    load_table(1, TABLE_D, table_need[TABLE_D]);
+  endtask
+
+  function automatic int pick_beats(int table_id, int beats);
+    int r;
+    r = beats == 1 ? pick_len(table_id, 1, 32) : pick_len(table_id, 33, 64);
+    if (rec_beats(r) != beats) fail($sformatf("bench: no %0d-beat line of table %0d", beats, table_id));
+    return r;
+  endfunction
+
+  // Lines alone in the block go to lanes in turn, so tag and lane keep their parity. A parked line, sent
+  // ahead with a tag 16 places on, takes a lane without taking the next tag and swaps the parity until its
+  // turn. It waits done in the scoreboard and delays no other line. Each lane and channel gets four lines,
+  // one of each length and set.
+  task automatic test_latency();
+    longint q;
+    logic [5:0] parked;
+    int runs [3];
+    int next_combo [LANES][2];
+    // the same lines decode to other symbols in set 1
+    load_table(0, TABLE_M, table_need[TABLE_M]);
+    load_table(1, TABLE_M_ALT, table_need[TABLE_M_ALT]);
     wait_cycles(20);
+    for (int k = 0; k < LANES; k++) begin
+      next_combo[k] = '{0, 0};
+      for (int c = 0; c < 2; c++) begin
+        for (int b = 0; b < 2; b++) begin
+          latency_worst[k][c][b] = '{0, 0};
+          latency_count[k][c][b] = '{0, 0};
+        end
+      end
+    end
+    runs = '{32, 16, 16};
     latency_on = 1'b1;
-    foreach (recs[i]) begin
-      send_one(recs[i], sets[i]);
-      wait_cycles(random_range(3, 12));
+    q = 0;
+    for (int run = 0; run < 3; run++) begin
+      if (run > 0) begin
+        parked = 6'(q + runs[run]);
+        latency_skip[parked] = 1'b1;
+        plan_item(pick(TABLE_M), parked, 1'b0, 0, 0, 1'b0, 1'b0);
+        wait_sent(200);
+        wait_cycles(50);
+      end
+      for (int i = 0; i < runs[run]; i++) begin
+        logic [5:0] tag;
+        int lane;
+        int combo;
+        bit set;
+        int r;
+        tag = 6'(q);
+        lane = int'(dispatched % LANES);
+        combo = next_combo[lane][tag[0]];
+        next_combo[lane][tag[0]] = (combo + 1) % 4;
+        set = combo >= 2;
+        r = pick_beats(TABLE_M, combo % 2 + 1);
+        plan_item(r, tag, set, 0, 0, 1'b0, 1'b0);
+        wait_out(tag, 400);
+        wait_cycles(random_range(3, 12));
+        q++;
+      end
+      if (run > 0) begin
+        wait_out(parked, 400);
+        latency_skip[parked] = 1'b0;
+        q++;
+      end
     end
     latency_on = 1'b0;
-    $display("latency: %0d lines, %0d to %0d cycles", recs.size(), latency_min, latency_max);
+
+    $display("latency: %0d lines, %0d to %0d cycles", latency_lines, latency_min, latency_max);
+    $display("latency: worst %0d cycles at lane %0d, channel %0d, beats %0d, set %0d, tag %0d", latency_max,
+             latency_where[0], latency_where[1], latency_where[2], latency_where[3], latency_where[4]);
+    $display("latency: worst cycles (lines) by lane and channel");
+    $display("  lane  channel  1 beat set 0  2 beats set 0  1 beat set 1  2 beats set 1");
+    for (int k = 0; k < LANES; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        string row;
+        row = $sformatf("  %4d  %7d", k, c);
+        for (int set = 0; set < 2; set++) begin
+          for (int b = 0; b < 2; b++) begin
+            row = {row, $sformatf("  %8d (%0d)", latency_worst[k][c][b][set], latency_count[k][c][b][set])};
+            if (latency_count[k][c][b][set] == 0)
+              fail($sformatf("latency: no line of %0d beats and set %0d on lane %0d, channel %0d", b + 1, set, k, c));
+          end
+        end
+        $display("%s", row);
+      end
+    end
     $display("FIGURE latency_cycles %0d", latency_max);
     check_counts("latency");
   endtask
