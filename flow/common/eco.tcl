@@ -80,6 +80,81 @@ proc in_area {x1 y1 x2 y2} {
   return 0
 }
 
+# check step
+# The router counts no marker between a routed net and a held wire, which
+# it sees as special wiring, and a check in the router's own session sees
+# its copy of the design. On the top of the first clean make signoff two
+# corner-spacing markers of that kind, each between a rerouted net and a
+# held one, reached sign-off. The area around each routed net is therefore
+# checked again in a session of its own, with every wire in place, and each
+# marker between two nets that names a routed one goes to the mend loop. A
+# check box reports false markers near its edges, so only markers within
+# 1 um of a net's extent count, in a box 4 um wider.
+if {[info exists ::env(ECO_CHECK_DB)]} {
+  read_db $::env(ECO_CHECK_DB)
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set source [open $::env(ECO_ROUTED_NETS)]
+  set routed_names [split [read -nonewline $source] \n]
+  close $source
+  set found {}
+  set count 0
+  foreach name $routed_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[llength $shape] == 3} {
+        lappend xs [lindex $shape 1]
+        lappend ys [lindex $shape 2]
+      } else {
+        lappend xs [lindex $shape 1] [lindex $shape 3]
+        lappend ys [lindex $shape 2] [lindex $shape 4]
+      }
+    }
+    if {$xs eq ""} {
+      continue
+    }
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y2 [tcl::mathfunc::max {*}$ys]
+    set margin [expr {4 * $scale}]
+    set check_file [file rootname $::env(ECO_CHECK_DB)]_check.rpt
+    drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
+      -output_file $check_file -marker_name eco_check_[incr count]
+    set source [open $check_file]
+    set text [read $source]
+    close $source
+    file delete $check_file
+    foreach {marker type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+      set names [lsort -unique [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]]
+      set inside [expr {$bx1 * $scale >= $x1 - $scale && $by1 * $scale >= $y1 - $scale
+                        && $bx2 * $scale <= $x2 + $scale && $by2 * $scale <= $y2 + $scale}]
+      set ours 0
+      foreach item $names {
+        if {$item in $routed_names || [string map {\\ {}} $item] in $routed_names} {
+          set ours 1
+        }
+      }
+      if {[llength $names] >= 2 && $inside && $ours} {
+        dict set found "$type $bx1 $by1 $bx2 $by2 $layer" $marker
+      }
+    }
+  }
+  set sink [open $::env(ECO_DRC) a]
+  foreach marker [dict values $found] {
+    puts $sink $marker
+  }
+  close $sink
+  utl::info FLW 950 "eco: [dict size $found] markers against held wires around [llength $routed_names] routed nets"
+  exit
+}
+
 # routing step
 # The nets without wires are routed in a session of their own, and every
 # other net holds its wires as special wiring meanwhile. Otherwise the
@@ -116,9 +191,16 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
   }
 
   set held {}
+  set routed {}
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {$wire eq "NULL"} {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend routed $net
+      }
       continue
     }
     set shapes [wire_shapes $wire]
@@ -140,6 +222,7 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
     }
     if {$shapes eq "" || $near} {
       odb::dbWire_destroy $wire
+      lappend routed $net
       incr opened
       continue
     }
@@ -194,6 +277,10 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
       $new setIsJumper $jumper
     }
   }
+
+  set sink [open $::env(ECO_ROUTED_NETS) w]
+  puts $sink [join [lmap net $routed {$net getName}] \n]
+  close $sink
   write_db $::env(ECO_OUTPUT)
   exit
 }
@@ -543,6 +630,7 @@ write_db $route_db
 set ::env(ECO_ROUTE_DB) $route_db
 set ::env(ECO_OPEN_NETS) $open_list
 set ::env(ECO_OPEN_AREAS) $area_list
+set ::env(ECO_ROUTED_NETS) [file rootname $::env(ECO_OUTPUT)]_routed.nets
 set all_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 40}]
 set ::env(ECO_ROUTE_ITERATIONS) [expr {min(10, $all_iterations)}]
 set open_nets {}
@@ -586,6 +674,12 @@ while {1} {
     continue
   }
 
+  set ::env(ECO_CHECK_DB) $::env(ECO_OUTPUT)
+  set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] $eco_script |& tee -a $route_log >@ stdout 2>@ stderr} message]
+  unset ::env(ECO_CHECK_DB)
+  if {$failed} {
+    error "eco: check of the routed nets failed: $message"
+  }
   set source [open $::env(ECO_DRC)]
   set report [read $source]
   close $source
@@ -621,5 +715,5 @@ while {1} {
     [expr {$open_areas eq "" ? "" : "and the wires near them "}]again with $::env(ECO_ROUTE_ITERATIONS) iterations"
   file copy -force $::env(ECO_OUTPUT) $route_db
 }
-file delete $route_db $open_list $area_list
+file delete $route_db $open_list $area_list $::env(ECO_ROUTED_NETS)
 utl::info FLW 936 "eco: [regexp -all {violation type} $report] markers left after $mends mends"

@@ -198,7 +198,7 @@ $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
 ifeq ($(TOP_ECO),1)
-	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log
+	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt $(TOP_REPORTS)/5_4_eco_drc.rpt.log
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract.log 2>&1
 	$(TOP_ECO_ENV) ECO_INPUT=$(TOP_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
@@ -206,7 +206,7 @@ ifeq ($(TOP_ECO),1)
 	ECO_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
 	  $(TOP_ECO_OPENROAD) flow/common/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
-	@markers=$$(grep -o 'Number of violations = [0-9]*' $(TOP_REPORTS)/5_4_eco_drc.rpt.log 2>/dev/null | tail -1 | grep -o '[0-9]*$$'); \
+	@markers=$$(grep -c '^violation type' $(TOP_REPORTS)/5_4_eco_drc.rpt 2>/dev/null); \
 	if [ -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log ] && [ "$$markers" != "0" ]; then \
 	  echo "top-eco: the ECO's route left $${markers:-an unknown number of} markers, so the routed database passes through unrepaired"; \
 	  cp $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_route.odb; \
