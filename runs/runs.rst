@@ -43,6 +43,10 @@ top_route_4         GDS, full          +0.3        0            +1.6      0     
                     sign-off                                                                                    trunk; setup, slew, clock slew and
                                                                                                                 levels pass; port skew (north margin
                                                                                                                 late) and the channel's drop open
+make_signoff_1      both levels from   +13.7       0            +2.5      0           2 markers  25,101         lane SIGNOFF PASS; top: port skew and
+                    a clean checkout                                                                            drop pass (clock stages, channel
+                                                                                                                pairs); two ECO markers against held
+                                                                                                                wires fail routing and DRC
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -10,54 +10,52 @@ ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![Top after routing](runs/top_route_4.png)
+![Top after routing](runs/top_signoff_1.png)
 
-*The routed top (`runs/top_route_4.rst`): lanes 0 to 3 in the north row,
+*The routed top of `runs/make_signoff_1.rst`: lanes 0 to 3 in the north row,
 4 to 7 mirrored in the south row, the top's logic in the spine between them,
 and the stream and output buses (pink) running on M7 straight over lanes 1, 2,
 5 and 6 to the port registers and buffers in the north and south margins.*
 
 ## Status
 
-The **lane is signed off**: `signoff run signoff/fsed_lane.toml --record`
-gives SIGNOFF PASS with the current workload (`runs/top_route_4.rst`, lane
-of commit d9d3056, unchanged since `runs/lane_signoff_2.rst`). The **top is
-not signed off**. The flow of commit 40b5b9a takes it to GDS with the lanes
-merged and the ECO on, and its whole `signoff run --record`
-(`runs/top_route_4.rst`) passes every check but two, `clocks` and `ir`, which
-stand in `signoff/pending`: the north margin's output registers are clocked
-up to 56.3 ps after the port registers' mean (limit 50), and the clock
-channel's rows drop 5.0% (limit 1.6), because that run's grid left them
-without M6 pairs. Commit fe9eaab restores those pairs; no top has been
-signed off with it. Every own check passes on that build, flat timing
-included. The levels were built by the committed targets run in turn (`make
-lane-final lane-views`, `make top-final`, then `signoff run --record` and
-`make own-checks`), not by one `make signoff` from a clean checkout, which
-has not been run. Figures below come from commit 40b5b9a (top flow),
-d9d3056 (lane) and the runs named beside them.
+One `make signoff` ran from a clean checkout of commit 5f5c4ee with an empty
+build folder (`runs/make_signoff_1.rst`, 5 h 14 min at 8 threads). The
+**lane is signed off** there: SIGNOFF PASS. The **top is not signed off**.
+It passed every check but `routing` and `drc`, which fail on the same two
+corner-spacing markers that its ECO's route left against wires it held, and
+`clocks` and `ir`, which failed only because `signoff/pending` still listed
+them; with the rows removed (commit c9eef7c) `signoff run --only clocks,ir`
+on the same build passed both (port skew 48.0 ps, drop 0.97%). Every own
+check passed. Commit 105f4a1 makes the ECO check the areas of the nets it
+routes in a session of their own and mend such markers; rerun on that
+build's ECO stage it found and mended both, but no top with it has been
+signed off. `make handoff` came after that run and has been run only on the
+previous top. Figures below come from `runs/make_signoff_1.rst` (commit
+5f5c4ee) unless another run is named.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | `signoff run`, bench |
-| Line latency, no contention | at most 43 cycles | 42 (bench, whole design) | | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +0.3 ps | `runs/top_route_4.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +1.6 ps | `runs/top_route_4.rst` |
-| Slew and capacitance | Liberty limits | met | met | `runs/top_route_4.rst` |
-| Port buffers | a buffer at each port | met | met | `runs/top_route_4.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 34 ps | met | `runs/top_route_4.rst` |
-| Port-register skew | at most 50 ps | met | **56.3 ps at SS**, 136 of 1,363 north-margin registers over | `runs/top_route_4.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | **5.01% VDD, 4.94% VSS** in the clock channel; spine 0.97% and 1.06% | `runs/top_route_4.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | routing, LVS, grid, macros clean; DRC clean in the 233 windows drawn | `runs/top_route_4.rst` |
-| Power (workload) | reported | 38.3 mW | 317.3 mW | `runs/top_route_4.rst` |
+| Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | `signoff run`, bench |
+| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | `runs/make_signoff_1.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +2.5 ps | `runs/make_signoff_1.rst` |
+| Slew and capacitance | Liberty limits | met | met | `runs/make_signoff_1.rst` |
+| Port buffers | a buffer at each port | met | met | `runs/make_signoff_1.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 34 ps | met, 29.6 ps | `runs/make_signoff_1.rst` |
+| Port-register skew | at most 50 ps | met | met, 48.0 ps at SS | `runs/make_signoff_1.rst` (`--only clocks`) |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | `runs/make_signoff_1.rst` (`--only ir`) |
+| Routing, DRC, LVS, grid, macros | clean | clean | LVS, grid, macros clean; **routing and DRC: 2 corner-spacing markers** (M2, M3) left by the ECO | `runs/make_signoff_1.rst` |
+| Power (workload) | reported | 38.3 mW | 317.4 mW | `runs/make_signoff_1.rst` |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,002 at global route (18,627 synthesized) | `runs/top_route_4.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | `runs/make_signoff_1.rst` |
 | Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
 | SLVT share | at most 25% | 14.0% | 0% | `make top-targets` |
 | Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` |
 | Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` |
-| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (synthesized netlist) | `make four-state` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass: setup +0.3 ps, hold +1.6 ps, every class within 0.7 ps | `make flat-timing` |
+| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist; the RTL run after that build) | `make four-state` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | `make flat-timing` in `runs/make_signoff_1.rst` |
 | Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
@@ -66,23 +64,21 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Port skew: the north margin's branches leave the spine on one unbuffered
-  wire of about 100 um across the north lanes, whose channels have no rows
-  for repeaters, and arrive about 45 ps after the spine's leaves. The tree
-  builder does not balance that wire. The flow now gives every other branch
-  and every lane clock pin one more buffer stage; on the fifth build's
-  placement, with the tree's own estimate, that brought the spine's mean to
-  within 31 ps of the north margin's (509 to 528 ps against 559 ps). It has
-  not been routed or signed off.
-- Static drop: the grid of commit fe9eaab (channel pairs back, two spine
-  pairs over the pin rows kept) has not been signed off.
-- A clean `make signoff` (about five and a half hours here) has not been run.
-- Global route reads setup 26 to 42 ps better than extraction on the last
-  two runs (+23.6 ps against -18.7 ps on `runs/top_route_4.rst`); the flow
-  repairs with 30 ps of margin and the ECO mends the rest.
-- One top mutant survives (lane ingress `err1`, masked at the top's ports).
-- The four-state reset check reads the top's synthesized netlist, since
-  Icarus does not parse the top's RTL; the lane's runs on its RTL and netlist.
+- Routing and DRC of the top: two corner-spacing markers between a net
+  that the ECO routed again and two held wires (`signoff/pending`). The ECO
+  of commit 105f4a1 mends them on the ECO stage; not yet signed off.
+- Port skew passes by 2 ps (48.0 ps of 50). The north margin's branches
+  reach it on one unbuffered wire of about 100 um over the north lanes, and
+  every other branch and lane clock pin has one more buffer stage to meet
+  it.
+- The release run (`make signoff` with `make handoff`, then `signoff run
+  --release`) has not been made.
+- One top mutant survives (lane ingress `err1`); no port shows it, as the
+  chapter Verification, section Sign-off checks, explains from the RTL (not proved).
+- The four-state check of the top simulates `fsed_dispatch` and
+  `fsed_output` as Yosys elaborates them, since Icarus does not parse their
+  RTL.
+- The top's LEF abstract in the hand-off is written but not checked.
 
 `LINE_BUFFERS` is 4. Under the workload of the chapter Verification, section
 Workload, whose reorder stalls are set so that two buffers give about one
@@ -112,10 +108,11 @@ and on the top's synthesized netlist. A clean run takes about 20 minutes.
 
 Weaknesses known from the tests: the mutant draw of the top leaves one
 survivor, the lane's header-error flag of its second ingress entry, which no
-port shows because the top flags header faults itself (shown by simulation,
-not proved: the workload run sends header-error lines through lane 0's
-second entry, and a copy with the fault in every lane passed every run). The bench's ten runs take about 20 s of simulation alone and
-80 to 120 s on a loaded machine, over the 40 s aimed at. Other targets:
+port shows because the scoreboard takes the input buffer's own header check
+into each tag's error bit (argued from the RTL, not proved; the workload run
+sends header-fault lines through both ingress entries of every lane). The bench's ten runs simulate 300 us, about 37 s on a loaded machine, and
+the whole bench check 225 to 280 s, over the 40 s aimed at (chapter
+Verification). Other targets:
 
 | Target | What it does |
 |---|---|
