@@ -6,9 +6,9 @@ controller's read path on its south edge and the CXL fabric on its north edge,
 with the APB on its west edge. It is one hard block of 425.142 by 267.03 um
 that holds its eight lanes. Its ports, protocols and registers are defined in
 the chapter Interface, and its floorplan in the chapter Floorplan. The figures
-below come from the routed top of the run record Top routing 4 and the lane
-of the run record Lane sign-off 2. The top is not signed off, and its two open
-items, the port skew and the static drop, are given below where they apply.
+below come from the routed top of the run record Top routing 4, the lane of
+the run record Lane sign-off 2, and where named the run record Make signoff
+1. The top is not signed off (see the README).
 
 Pins
 ----
@@ -156,8 +156,11 @@ top, ``apb_pclk``                      82      70.0        69.0 to 71.4
 The lanes' means run from 396.5 ps (lane 6) to 458.2 ps (lane 4), and their
 clock pins see the edge at 165.4 to 225.9 ps. The output registers in the
 north margin are the latest of the top's (mean 501.9 ps, up to 524.8 ps), up
-to 56.4 ps after the top's mean, against the specification's 50 ps of port
-skew. That miss is open.
+to 56.4 ps after the top's mean. The clock stages added since then bring
+that skew to 48.0 ps at SS on the top of the run record Make signoff 1,
+against the specification's 50 ps, with the insertion delay at 478.6 ps at
+SS, 360.6 ps at TT and 294.3 ps at FF (mean over the top's registers, as
+sign-off gives it).
 
 Port budgets
 ------------
@@ -281,20 +284,18 @@ block uses all layers up to M9, and no chip signal is routed over it.
    * - Workload power
      - 38.3 mW, of which 34.6 mW for the eight macros (run record Top
        routing 4, the lane's recorded sign-off)
-     - 317.3 mW: the eight lanes at 306.7 mW and the top's own cells at
-       10.7 mW (run record Top routing 4)
+     - 317.4 mW (run record Make signoff 1); on top routing 4, 317.3 mW,
+       of which the eight lanes drew 306.7 mW and the top's own cells 10.7 mW
    * - Static drop, worst rail
      - 0.35% (2.4 mV) from the lane's M6 pins (run record Lane sign-off 2)
-     - 5.01% on VDD and 4.94% on VSS in the clock channel's rows, 0.97% and
-       1.06% in the spine (run record Top routing 4)
+     - 0.97% (6.8 mV) on VDD and 0.85% on VSS, in the spine (run record
+       Make signoff 1)
 
 Power is that of the workload run over its measured window at the typical
 corner, and the drop is judged at the typical corner (0.70 V) with 1.5 mW for
 each macro. Both rest on the macro's typical-only view and are estimates. At
 0.70 V the block draws about 0.45 A. The drops of the two levels add at the
-lanes' pins. The top's drop is over its share in the rows of the clock
-channel, which the grid of that run left without M6 pairs. A grid that
-restores them has not been signed off.
+lanes' pins, which gives at most 1.32% for the block against its 2%.
 
 The block is fed through 70 bump pads on the pad layer, 35 for each rail,
 placed as in the chapter Floorplan, section Bumps. The chip's bump layer must
