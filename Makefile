@@ -46,19 +46,21 @@ withdrawn: lane-synth top-synth
 # which finds the lane's views. The lane's sign-off runs beside the top's
 # flow, and the own checks and then the hand-off beside the top's sign-off
 # (8 + 6 and 8 + 4 threads); each writes its own log, printed once it ends.
-# Every step runs, and the target fails if any failed.
+# Every step runs, and the target fails if any failed. SIGNOFF_FLAGS goes to
+# both sign-off runs (--release for a release: an open item then fails).
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 LANE_SIGNOFF_JOBS ?= 6
 
 signoff:
 	@mkdir -p build/logs; status=0; \
 	$(MAKE) lane-final lane-views || exit 1; \
-	signoff run signoff/fsed_lane.toml -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/fsed_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) top-final; top=$$?; \
 	wait $$lane || status=1; \
 	cat build/logs/signoff_lane.log; \
 	[ $$top -eq 0 ] || exit 1; \
-	signoff run signoff/fsed_top.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1 & top=$$!; \
 	$(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
 	$(MAKE) handoff HANDOFF_THREADS=4 > build/logs/handoff.log 2>&1 || status=1; \
 	wait $$top || status=1; \
