@@ -335,13 +335,19 @@ GDS      ``fsed_lane.gds``,              the final GDS of each level; the top's 
          ``fsed_top.gds``                has the lanes' layout merged                lane's own layout, and no cell is empty
                                                                                      except the table macro; both: no
                                                                                      withdrawn macro
-LEF      ``fsed_lane.lef``,              ``write_abstract_lef`` in the slow          lane: the top's flow is built on it; the
-         ``fsed_top.lef``                session of the views script                 top's abstract is not checked
+LEF      ``fsed_lane.lef``,              ``write_abstract_lef`` in the slow          both: against the routed database, the
+         ``fsed_top.lef``                session of the views script; the top's is   outline equals the die, every port has
+                                         written in both modes and must be equal     exactly its shapes, and every wire and
+                                                                                     instance on a routing layer lies under
+                                                                                     that layer's obstruction or on a pin;
+                                                                                     lane: the top's flow is built on it
 Liberty  ``LEVEL_slow.lib``,             the views script, one OpenROAD session      lane: flat timing (``make flat-timing``);
-         ``LEVEL_typical.lib``,          for each corner, from the level's SDC       top, slow corner: every port slack within
-         ``LEVEL_fast.lib``              without its driving cell, with measured     5 ps of the routed netlist's with its
-                                         arcs; the lane in mode ``both``, the top    SPEF
-                                         in ``func``
+         ``LEVEL_typical.lib``,          for each corner and mode, from the          top, slow corner: every port slack
+         ``LEVEL_fast.lib``,             level's SDC without its driving cell,       within 5 ps (``func``) or 10 ps
+         ``fsed_top_shift_CORNER.lib``   with measured arcs; the lane in mode        (``shift``) of the routed netlist's
+                                         ``both``, the top in ``func`` and in        with its SPEF
+                                         ``both``, the top in ``func`` and in
+                                         ``shift``
 netlist  ``fsed_lane.v``,                the final netlist of each level; the top    no withdrawn macro; linked by the SDC
          ``fsed_top.v``                  instantiates ``fsed_lane`` eight times      sessions
 SPEF     ``fsed_lane.spef``,             the final extraction of each level          read by the SDC sessions and the view
@@ -352,8 +358,8 @@ SDC      ``LEVEL_func.sdc``,             each level's constraints resolved for t
 =======  ==============================  ==========================================  ==========================================
 
 The kit has one set of extraction rules, so each level has one SPEF, which
-serves every corner. The top's Liberty covers ``func`` only, and ``shift`` is
-timed flat from the netlists, the SPEF and ``fsed_top_shift.sdc``. Each
+serves every corner. The top has a Liberty for each mode, and the lane one
+for its flow's mode ``both``, whose paths are those of both modes. Each
 Liberty is written in a session of its own, because with several corners
 loaded the fast view takes the slow clock-to-output delay, which hides hold
 misses at the chip level. The table macro has only a typical view with
@@ -361,9 +367,15 @@ derates, so every view that contains it is an estimate at the slow and fast
 corners.
 
 On the top of the run record Top routing 4, the top's slow view gave every
-port slack within 2.57 ps of the routed netlist's (1.92 ps at the fast
-corner, run by hand). The check fails on a view whose ``in_valid`` setup
-table was raised by 25 ps.
+port slack within 2.57 ps of the routed netlist's in ``func`` (1.92 ps at the
+fast corner, run by hand) and within 6.96 ps in ``shift``. The largest
+``shift`` differences are on ``scan_out`` setup, where the view reads less
+slack than the netlist, against 5.2 ns of slack at the 10 ns shift clock. The
+check fails on a view whose ``in_valid`` setup table was raised by 25 ps. On
+the same top and on its lane, both abstracts matched their databases (1,049
+and 598 ports, 630,180 and 369,693 wire points). The abstract check fails on
+a copy of the top's LEF with one pin moved by 0.1 um and the M7 obstruction
+cut at x = 200 um, naming the pin and 1,516 wire points outside.
 
 For flat timing the chip team reads both levels' netlists, links the top, and
 reads one flat SPEF in which each lane's nets are joined to the top's at the
