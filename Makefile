@@ -48,6 +48,8 @@ withdrawn: lane-synth top-synth
 # (8 + 6 and 8 + 4 threads); each writes its own log, printed once it ends.
 # Every step runs, and the target fails if any failed. SIGNOFF_FLAGS goes to
 # both sign-off runs (--release for a release: an open item then fails).
+# signoff refuses --record with --release, so figures are recorded in a run
+# of their own.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 LANE_SIGNOFF_JOBS ?= 6
