@@ -7,8 +7,10 @@ with the APB on its west edge. It is one hard block of 425.142 by 267.03 um
 that holds its eight lanes. Its ports, protocols and registers are defined in
 the chapter Interface, and its floorplan in the chapter Floorplan. The figures
 below come from the routed top of the run record Top routing 4, the lane of
-the run record Lane sign-off 2, and where named the run record Make signoff
-1. The top is not signed off (see the README).
+the run record Lane sign-off 2, and where named the run records Make signoff
+1 and Make signoff 2. Both levels are signed off in release 1.0, the run
+record Make signoff 2, whose top has the figures of Make signoff 1 given
+here.
 
 Pins
 ----
@@ -157,8 +159,8 @@ The lanes' means run from 396.5 ps (lane 6) to 458.2 ps (lane 4), and their
 clock pins see the edge at 165.4 to 225.9 ps. The output registers in the
 north margin are the latest of the top's (mean 501.9 ps, up to 524.8 ps), up
 to 56.4 ps after the top's mean. The clock stages added since then bring
-that skew to 48.0 ps at SS on the top of the run record Make signoff 1,
-against the specification's 50 ps, with the insertion delay at 478.6 ps at
+that skew to 45.2 ps at SS and 48.0 ps at FF on the top of the run record
+Make signoff 1 and of release 1.0, against the specification's 50 ps, with the insertion delay at 478.6 ps at
 SS, 360.6 ps at TT and 294.3 ps at FF (mean over the top's registers, as
 sign-off gives it).
 
@@ -368,7 +370,8 @@ corners.
 
 On the top of the run record Top routing 4, the top's slow view gave every
 port slack within 2.57 ps of the routed netlist's in ``func`` (1.92 ps at the
-fast corner, run by hand) and within 6.96 ps in ``shift``. The largest
+fast corner, run by hand) and within 6.96 ps in ``shift``, and on the top of
+release 1.0 within 2.67 ps and 7.40 ps. The largest
 ``shift`` differences are on ``scan_out`` setup, where the view reads less
 slack than the netlist, against 5.2 ns of slack at the 10 ns shift clock. The
 check fails on a view whose ``in_valid`` setup table was raised by 25 ps. On

@@ -66,7 +66,7 @@ Check (top)                  Top routing 4   This run        Limit
 ===========================  ==============  ==============  ==============
 setup at SS                  +0.3 ps         +13.7 ps        met
 hold, worst corner           +1.6 ps         +2.5 ps         met
-port-register skew at SS     56.3 ps         48.0 ps         50 ps
+port-register skew, worst    56.3 ps         48.0 ps (FF)    50 ps
 clock slew at TT             met             29.6 ps         60 ps
 static drop                  5.01%           0.97%           1.6%
 routing, DRC                 clean           2 markers       clean

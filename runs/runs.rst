@@ -47,6 +47,9 @@ make_signoff_1      both levels from   +13.7       0            +2.5      0     
                     a clean checkout                                                                            drop pass (clock stages, channel
                                                                                                                 pairs); two ECO markers against held
                                                                                                                 wires fail routing and DRC
+make_signoff_2      release 1.0, both  +13.7       0            +2.5      0           0, pass    25,101         release 1.0: SIGNOFF PASS on both levels
+                    levels from a                                                                               with --release; the ECO's check mends
+                    clean checkout                                                                              the two markers against held wires
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

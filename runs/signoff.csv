@@ -19,16 +19,16 @@ fsed_top,bench_cycles_per_line,4.775
 fsed_top,bench_latency_cycles,42
 fsed_top,bench_workload_end_ns,44208
 fsed_top,bench_workload_start_ns,34653
-fsed_top,cell_area_um2,3288.93
+fsed_top,cell_area_um2,3298.19
 fsed_top,core_area_um2,113526
 fsed_top,die_area_um2,113526
 fsed_top,excepted_endpoints,1692
 fsed_top,exceptions,8
-fsed_top,hold_slack_ns,0.001636
+fsed_top,hold_slack_ns,0.002514
 fsed_top,max_delays_ns,1
 fsed_top,period_ns,1
-fsed_top,power_mw,317.339
-fsed_top,setup_slack_ns,0.000344
+fsed_top,power_mw,317.367
+fsed_top,setup_slack_ns,0.01367
 fsed_top,synth_cells,18627
 fsed_top,timed_endpoints,17480
-fsed_top,wire_length_um,752848
+fsed_top,wire_length_um,751646

@@ -10,53 +10,52 @@ ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![Top after routing](runs/top_signoff_1.png)
+![Top after routing](runs/top_release_1.png)
 
-*The routed top of `runs/make_signoff_1.rst`: lanes 0 to 3 in the north row,
-4 to 7 mirrored in the south row, the top's logic in the spine between them,
-and the stream and output buses (pink) running on M7 straight over lanes 1, 2,
-5 and 6 to the port registers and buffers in the north and south margins.*
+*The routed top of release 1.0 (`runs/make_signoff_2.rst`): lanes 0 to 3 in
+the north row, 4 to 7 mirrored in the south row, the top's logic in the spine
+between them, and the stream and output buses (pink) running on M7 straight
+over lanes 1, 2, 5 and 6 to the port registers and buffers in the north and
+south margins.*
 
 ## Status
 
-One `make signoff` ran from a clean checkout of commit 5f5c4ee with an empty
-build folder (`runs/make_signoff_1.rst`, 5 h 14 min at 8 threads). The
-**lane is signed off** there: SIGNOFF PASS. The **top is not signed off**.
-It passed every check but `routing` and `drc`, which fail on the same two
-corner-spacing markers that its ECO's route left against wires it held, and
-`clocks` and `ir`, which failed only because `signoff/pending` still listed
-them; with the rows removed (commit c9eef7c) `signoff run --only clocks,ir`
-on the same build passed both (port skew 48.0 ps, drop 0.97%). Every own
-check passed. Commit 105f4a1 makes the ECO check the areas of the nets it
-routes in a session of their own and mend such markers; rerun on that
-build's ECO stage it found and mended both, but no top with it has been
-signed off. `make handoff` came after that run and has been run only on the
-previous top. Figures below come from `runs/make_signoff_1.rst` (commit
-5f5c4ee) unless another run is named.
+**Release 1.0 is commit 75fa1d0. Both levels are signed off:** `signoff run
+--release` gave SIGNOFF PASS on `fsed_lane` (29 passed) and on `fsed_top` (30
+passed), with `signoff/pending` empty, on the build of one `make signoff`
+from a clean checkout with an empty build folder (`runs/make_signoff_2.rst`,
+4 h 49 min at pinned thread counts). Every own check passed. The make itself
+exited with status 2, because signoff refuses `--record` with `--release`
+and both its sign-off runs stopped before any check; the two passing runs
+were started by hand on the same build with the same command without
+`--record`. The hand-off of commit cccadb9, which adds the top's shift
+Liberty and the check of both abstracts, passed on the same build. Figures
+below come from `runs/make_signoff_2.rst` (commit 75fa1d0) unless another run
+is named; `runs/signoff.csv` holds them.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | `runs/make_signoff_1.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +2.5 ps | `runs/make_signoff_1.rst` |
-| Slew and capacitance | Liberty limits | met | met | `runs/make_signoff_1.rst` |
-| Port buffers | a buffer at each port | met | met | `runs/make_signoff_1.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 34 ps | met, 29.6 ps | `runs/make_signoff_1.rst` |
-| Port-register skew | at most 50 ps | met | met, 48.0 ps at SS | `runs/make_signoff_1.rst` (`--only clocks`) |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | `runs/make_signoff_1.rst` (`--only ir`) |
-| Routing, DRC, LVS, grid, macros | clean | clean | LVS, grid, macros clean; **routing and DRC: 2 corner-spacing markers** (M2, M3) left by the ECO | `runs/make_signoff_1.rst` |
-| Power (workload) | reported | 38.3 mW | 317.4 mW | `runs/make_signoff_1.rst` |
+| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | `runs/make_signoff_2.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | `runs/make_signoff_2.rst` |
+| Slew and capacitance | Liberty limits | met | met | `runs/make_signoff_2.rst` |
+| Port buffers | a buffer at each port | met | met | `runs/make_signoff_2.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | `runs/make_signoff_2.rst` |
+| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | `runs/make_signoff_2.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | `runs/make_signoff_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | `runs/make_signoff_2.rst` |
+| Power (workload) | reported | 38.3 mW | 317.4 mW | `runs/make_signoff_2.rst` |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | `runs/make_signoff_1.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | `runs/make_signoff_2.rst` |
 | Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
-| SLVT share | at most 25% | 14.0% | 0% | `make top-targets` |
-| Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` |
-| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` |
-| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist; the RTL run after that build) | `make four-state` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | `make flat-timing` in `runs/make_signoff_1.rst` |
-| Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` |
+| SLVT share | at most 25% | 14.0% | 0% | `make top-targets` in `runs/make_signoff_2.rst` |
+| Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` in `runs/make_signoff_2.rst` |
+| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` in `runs/make_signoff_2.rst` |
+| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | `make four-state` in `runs/make_signoff_2.rst` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | `make flat-timing` in `runs/make_signoff_2.rst` |
+| Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` in `runs/make_signoff_2.rst` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
 (9,457.3 um2), the top 425.142 by 267.03 um (113,525.7 um2). The runs table
@@ -64,21 +63,23 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Routing and DRC of the top: two corner-spacing markers between a net
-  that the ECO routed again and two held wires (`signoff/pending`). The ECO
-  of commit 105f4a1 mends them on the ECO stage; not yet signed off.
-- Port skew passes by 2 ps (48.0 ps of 50). The north margin's branches
-  reach it on one unbuffered wire of about 100 um over the north lanes, and
-  every other branch and lane clock pin has one more buffer stage to meet
-  it.
-- The release run (`make signoff` with `make handoff`, then `signoff run
-  --release`) has not been made.
+- Port skew passes by 2 ps (48.0 ps of 50 at FF). The north margin's
+  branches reach it on one unbuffered wire of about 100 um over the north
+  lanes, and every other branch and lane clock pin has one more buffer stage
+  to meet it.
+- `make signoff` passes `SIGNOFF_FLAGS` to both sign-off runs; with
+  `--release --record` signoff refuses to run, so a release uses
+  `SIGNOFF_FLAGS=--release` and records in a run of its own.
+- The top's DRC deck runs on signoff's draw of windows (233 of 1,161); other
+  draws (`--seed`) have not been run on release 1.0.
 - One top mutant survives (lane ingress `err1`); no port shows it, as the
   chapter Verification, section Sign-off checks, explains from the RTL (not proved).
 - The four-state check of the top simulates `fsed_dispatch` and
   `fsed_output` as Yosys elaborates them, since Icarus does not parse their
   RTL.
-- The top's LEF abstract in the hand-off is written but not checked.
+- The top's shift view reads up to 7.4 ps less `scan_out` setup slack than
+  the routed netlist, so its check is held to 10 ps, not 5 (chapter
+  Integration, section Hand-off views).
 
 `LINE_BUFFERS` is 4. Under the workload of the chapter Verification, section
 Workload, whose reorder stalls are set so that two buffers give about one
@@ -116,8 +117,8 @@ Verification). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each (the lane's beside the top's flow), and `make own-checks` beside the top's `signoff run`; logs in `build/logs` |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, view, SDC read-back and withdrawn-macro checks and a manifest |
+| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each (the lane's beside the top's flow; `SIGNOFF_FLAGS=--release` for a release), and `make own-checks` and `make handoff` beside the top's `signoff run`; logs in `build/logs` |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session; the top's in `func` and `shift`), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, abstract, view, SDC read-back and withdrawn-macro checks and a manifest |
 | `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
