@@ -43,7 +43,8 @@
       "+test=registers +seed=7",
       "+test=reset_traffic +seed=8 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=9",
-      "+test=reset_load +seed=10"
+      "+test=reset_load +seed=10",
+      "+test=corners +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2788,6 +2788,191 @@ module fsed_tb;
     check_status("reset load");
   endtask
 
+  // every N entry of set 1 differs from its partner without address bit 7, written after it, so that a macro row
+  // that loses the bit returns the partner's word to the lines that follow, in every lane
+  task automatic address_partners();
+    int recs [$];
+    bit sets [$];
+    for (int u = 0; u < ENTRIES; u++) begin
+      if (table_need[TABLE_N][u] && u[7]) table_write(1'b1, u ^ 128, table_word(TABLE_EIGHT, u ^ 128));
+    end
+    for (int i = 0; i < 2 * LANES; i++) begin
+      recs.push_back(pick(TABLE_N));
+      sets.push_back(1'b1);
+    end
+    send_in_order(recs, sets, 4000);
+  endtask
+
+  // a line of table N that reads entry u, or with u at -1 an entry of the given bit count, through copy A (even
+  // bytes) or copy B (odd bytes) in its first 32 bytes, so that a wrong field changes the bytes after it
+  function automatic int early_reader(int nbits, bit copy_b, inout int u);
+    for (int k = 0; k < normal_n[TABLE_N]; k++) begin
+      int r;
+      r = normal_recs[TABLE_N][k];
+      for (int i = int'(copy_b); i < 32; i += 2) begin
+        int v;
+        v = rec_state(r, i);
+        if (u < 0 && int'(table_word(TABLE_N, v) [11:8]) == nbits) u = v;
+        if (v == u) return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One entry of each bit count of table N (4, 5 and 6) stored with one bit of its count field flipped, then
+  // read through each copy in every lane, so that each corrected count takes its own bit select.
+  task automatic nbits_corrections();
+    int positions [4];
+    int flipped [$];
+    int readers [$];
+    positions = '{13, 14, 15, 17};
+    for (int nbits = 4; nbits <= 6; nbits++) begin
+      int u;
+      int r;
+      u = -1;
+      r = early_reader(nbits, 1'b1, u);
+      if (r < 0) begin
+        fail($sformatf("bench: no line of table N reads a count of %0d through copy B", nbits));
+        continue;
+      end
+      flipped.push_back(u);
+      readers.push_back(r);
+      r = early_reader(nbits, 1'b0, u);
+      if (r >= 0) readers.push_back(r);
+    end
+    foreach (positions[j]) begin
+      int recs [$];
+      bit sets [$];
+      write_ok(REG_ECC_FLIP, 32'h1 << positions[j]);
+      flip_pending = FLIP_CORR;
+      foreach (flipped[k]) table_write(1'b1, flipped[k], table_word(TABLE_N, flipped[k]));
+      flip_off();
+      foreach (readers[k]) begin
+        for (int i = 0; i < LANES; i++) begin
+          recs.push_back(readers[k]);
+          sets.push_back(1'b1);
+        end
+      end
+      send_in_order(recs, sets, 4000);
+      check_status($sformatf("count bit %0d corrected", positions[j]));
+      clear_status();
+      foreach (flipped[k]) table_write(1'b1, flipped[k], table_word(TABLE_N, flipped[k]));
+    end
+  endtask
+
+  // Fills of 32 lines with no credits in the core go out eight at a time, one to each lane, and each eight
+  // decode before the next, so that every lane puts them in buffers 0 to 3 and no other done of the lane comes
+  // while a line waits for its own. The blocks of eight tags rotate over the buffers every 16 fills and the tags
+  // of a block over the lanes every two, so the 48 fills put every tag of both wraps in each lane with buffers 1
+  // and 2.
+  task automatic buffer_rotation();
+    set_credits(0, CREDIT_HOLD, 0);
+    set_credits(1, CREDIT_HOLD, 0);
+    core_reset(RESET_MIN);
+    wait_active();
+    for (int fill = 0; fill < 48; fill++) begin
+      longint first;
+      logic [5:0] base;
+      first = plan_q;
+      base = 6'(first);
+      for (int group = 0; group < LINE_BUFFERS; group++) begin
+        for (int k = 0; k < LANES; k++) begin
+          logic [5:0] tag;
+          tag = base + 6'(LANES * ((group + fill / 16) % LINE_BUFFERS) + (k + fill / 2) % LANES);
+          plan_item(pick(TABLE_N), tag, 1'b1, 0, 0, 1'b0, 1'b0);
+        end
+        wait_sent(400);
+        wait_cycles(40);
+      end
+      plan_q = first + WINDOW;
+      if (lines_out != WINDOW * fill) fail($sformatf("buffer rotation: %0d lines out with no credits, expected %0d",
+                                                     lines_out, WINDOW * fill));
+      set_credits(0, CREDIT_BUDGET, WINDOW);
+      set_credits(1, CREDIT_BUDGET, WINDOW);
+      wait_drain(2000, "buffer rotation");
+    end
+    set_credits(0, CREDIT_PROMPT, 0);
+    set_credits(1, CREDIT_PROMPT, 0);
+    check_counts("buffer rotation");
+  endtask
+
+  // With test_mode high each synchronized reset is its port, so a domain is in reset from the first edge after
+  // its port falls and out of it from the first edge after it rises; the synchronized path takes two more.
+  // The core domain checks stop meanwhile, since they expect the synchronizer's delay.
+  task automatic test_mode_resets();
+    plan_item(pick(TABLE_N), 6'(rel_out) + 6'(WINDOW + 3), 1'b1, 0, 0, 1'b1, 1'b0);
+    wait_sent(200);
+    wait_cycles(10);
+    irq_write(REG_IRQ_ENABLE, 32'h1, 1'b1);
+    wait_apb_cycles(8);
+    irq_check = 1'b0;
+    test_mode = 1'b1;
+
+    // APB reset, seen on irq
+    fork
+      apb_reset(RESET_MIN);
+      begin
+        @(negedge apb_presetn);
+        @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        if (irq !== 1'b0) fail("test mode: irq still high one apb_pclk edge into an APB reset");
+      end
+    join
+    read_check(REG_ID, ID_VALUE, "first read after an APB reset in test mode");
+    expect_irq(1'b1);
+    wait_apb_cycles(8);
+
+    // core reset, seen on the active flags
+    wait_drain(2000, "before the core reset in test mode");
+    checks_on = 1'b0;
+    irq_check = 1'b0;
+    sender_idle();
+    out0_credit = 1'b0;
+    out1_credit = 1'b0;
+    fork
+      core_reset(RESET_MIN);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        @(negedge clk);
+        if ({in_ready, in_active, out0_active, out1_active} !== 4'b0)
+          fail($sformatf("test mode: in_ready %b in_active %b out_active %b%b one edge into a core reset", in_ready,
+                         in_active, out1_active, out0_active));
+        @(posedge rst_n);
+        @(posedge clk);
+        @(negedge clk);
+        if ({in_active, out0_active, out1_active} !== 3'b111)
+          fail($sformatf("test mode: in_active %b out_active %b%b one edge after a core reset", in_active, out1_active,
+                         out0_active));
+      end
+    join
+    wait_cycles(4);
+    test_mode = 1'b0;
+    flush_lines();
+    sender_flush();
+    for (int c = 0; c < 2; c++) begin
+      granted[c] = 0;
+      received[c] = 0;
+    end
+    core_was_active = 1'b1;
+    flush_due = 1'b0;
+    checks_on = 1'b1;
+    expect_irq(1'b0);
+    send_one(pick(TABLE_N), 1'b1);
+    wait_apb_cycles(8);
+  endtask
+
+  // table address bits, corrected bit counts, scoreboard buffer match and test-mode resets
+  task automatic test_corners();
+    load_table(1, TABLE_N, table_need[TABLE_N]);
+    address_partners();
+    nbits_corrections();
+    buffer_rotation();
+    test_mode_resets();
+    check_counts("corners");
+    check_status("corners");
+  endtask
+
   // each test runs in its own process
   event test_start;
   bit test_done = 1'b0;
@@ -2879,6 +3064,15 @@ module fsed_tb;
     if (test_name == "reset_load") begin
       test_known = 1'b1;
       test_reset_load();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "corners") begin
+      test_known = 1'b1;
+      test_corners();
       test_done = 1'b1;
     end
   end
