@@ -133,3 +133,65 @@ the test or run named in its row.
        cycles against the limit of 43.
      - ``signoff run --early`` on the top, ``+test=latency`` and
        ``+test=tables``
+
+Release 1.1 change
+------------------
+
+The corrected-read count (``ECC_COUNT``) was reviewed in the same way before it
+was built, by one reviewer who had no part in it and was given the
+requirements, the interface chapter and the released register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - The ECO's sign-off configuration has no row in the record file, so its
+       first ``--release`` run fails the record check, and ``--record`` cannot
+       be given with ``--release``.
+     - serious
+     - A whole ``--record`` run of the ECO's configuration, on a build at the
+       release's pinned threads, is committed before the release run.
+     - that record run, then the release run
+   * - Lines of both sets in flight and an upset in one set's macro: the count
+       and the lane map rise, but no field names the set, so firmware must
+       rewrite both sets (1,024 writes with both sets' lines held).
+     - serious
+     - ``SET_MAP``, one bit a table set, set by a corrected read of a line of
+       that set. The top gives each lane's corrected read the set of the line
+       that the lane decodes.
+     - ``+test=ecc_count`` (flips in one set, lines of both sets)
+   * - Lane to views 1 h 42, top to final 2 h 08, the ECO at least 21 min and
+       its sign-off 1 h 01 already add to 5 h 12 in series, and the runs
+       beside them ask for 20 to 24 threads for an hour.
+     - serious
+     - The release run's schedule is set from the stage times (chapter
+       Release 1.1 ECO, section Schedule), and work that needs no top layout
+       runs beside the flow.
+     - the release run's stage times
+   * - Read, then write to clear: the write is carried out about 500 core
+       cycles after the read, and up to 8 counts a cycle arriving in between
+       are lost.
+     - minor
+     - A write subtracts the written count, floored at 0. ``LANE_MAP`` and
+       ``SET_MAP`` are write 1 to clear, and an event in the same cycle wins.
+     - ``+test=ecc_count`` (a read written back with corrections in between)
+   * - The reference model counts corrected reads (64 for one line with every
+       entry flipped), while a lane reports one flag a cycle for its two
+       reads (32).
+     - minor
+     - The count is of lane-cycles, and the model counts the same.
+     - ``+test=ecc_count`` against the model, and the model's own test
+   * - The expected lane map rests on the dispatch order after a core reset,
+       which the interface chapter does not state.
+     - minor
+     - The chapter states it (section Corrected-read count).
+     - ``+test=ecc_count`` (lane map after a core reset)
+   * - The released bench lists offset 0x01C as a hole that expects
+       ``apb_pslverr``, which fails on the patched RTL.
+     - minor
+     - The ECO's bench patch moves 0x01C from the holes to the registers.
+     - ``+test=registers`` on the released and the patched RTL

@@ -226,6 +226,8 @@ Offset   Name             Access  Reset        Bits
 0x010    ``ECC_FLIP``     RW      0            [26:0] mask XORed into each table codeword written
 0x014    ``LINES``        RO      0            [31:0] lines released, wraps
 0x018    ``RELEASE``      RO      0            [5:0] the release pointer
+0x01C    ``ECC_COUNT``    see     0            [15:0] ``COUNT``, [23:16] ``LANE_MAP``, [25:24] ``SET_MAP``,
+                          below                from release 1.1
 =======  ===============  ======  ===========  ==========================================================
 
 ``CONFIG`` reads 0x00002084 with ``LINE_BUFFERS`` of 4. A write to a
@@ -244,6 +246,51 @@ ECC_CORR     a table entry read with one bit in error, corrected
 ECC_UNCORR   a table entry read with an error that cannot be corrected
 STREAM_ERR   a line released with ``err`` for a length or stream fault
 ===========  ============================================================
+
+Corrected-read count
+--------------------
+
+``ECC_COUNT`` exists from release 1.1. In release 1.0 offset 0x01C is outside
+the register map and completes with ``apb_pslverr``. It lets firmware decide
+when to rewrite a table set whose entries keep returning corrected reads.
+
+=======  ============  ===========================  ==================================================
+Bits     Field         Access                       Meaning
+=======  ============  ===========================  ==================================================
+15:0     ``COUNT``     read, write subtracts        lane-cycles with a corrected read, saturating
+23:16    ``LANE_MAP``  read, write 1 to clear       bit ``k``: lane ``k`` read a corrected entry
+25:24    ``SET_MAP``   read, write 1 to clear       bit ``s``: a line of table set ``s`` read one
+31:26    unused        read 0                       writes ignored
+=======  ============  ===========================  ==================================================
+
+A lane reads two table entries in each step of a line. In each cycle ``COUNT``
+adds the number of lanes whose step read at least one corrected entry, so a
+step whose two entries are both corrected counts once, and the eight lanes add
+up to 8 in one cycle. For one line the count is the number of its steps in
+which the entry read for either of its two bytes is corrected. ``COUNT`` stops
+at 0xFFFF.
+
+A write to ``ECC_COUNT`` subtracts ``pwdata[15:0]`` from ``COUNT``, floored at
+0, and in the same cycle clears each ``LANE_MAP`` and ``SET_MAP`` bit written
+with 1. Corrections of the cycle in which the write is carried out are added
+after the subtraction, and set their map bits whatever the write, so a write
+loses none of them. Firmware clears the register by writing back the value that
+it read: what was read is removed, and corrections that arrived between the
+read and the write stay counted. Writing 0xFFFF to ``COUNT`` clears it
+whatever its value.
+
+A line's corrected read sets the ``SET_MAP`` bit of the set given by the line's
+``in_set``. ``COUNT``, ``LANE_MAP`` and ``SET_MAP`` follow ``STATUS.ECC_CORR``
+by exactly one cycle: a corrected read that sets ``STATUS.ECC_CORR`` at edge
+``n`` is counted, and sets its map bits, at edge ``n + 1``. An APB read of
+``ECC_COUNT`` therefore never shows the count behind a ``STATUS.ECC_CORR`` that
+was read earlier. ``ECC_COUNT`` returns to 0 with ``rst_n`` and is not affected
+by ``apb_presetn``.
+
+Lines are given to lanes in turn. After a core reset the first line accepted
+goes to lane 0, and each later line to the next lane above the previous one,
+wrapping from lane 7 to lane 0, that has a free ingress entry and a free line
+buffer. With lanes free, lines 0 to 7 after a core reset decode in lanes 0 to 7.
 
 Resets and clocks
 -----------------

@@ -259,6 +259,7 @@ class DecodeResult:
     corrected_reads: int = 0
     uncorrectable_reads: int = 0
     entries_read: list = field(default_factory=list)
+    corrected_bytes: list = field(default_factory=list)
 
     @property
     def stream_err(self) -> bool:
@@ -313,6 +314,7 @@ def decode_line(stream: bytes, table: Sequence, length: Optional[int] = None) ->
         d, outcome, _ = secded_decode(item)
         if outcome == CORRECTED:
             result.corrected_reads += 1
+            result.corrected_bytes.append(len(result.entries_read) - 1)
         elif outcome == UNCORRECTABLE:
             result.uncorrectable_reads += 1
             result.uncorrectable = True
@@ -331,6 +333,18 @@ def decode_line(stream: bytes, table: Sequence, length: Optional[int] = None) ->
         result.left_over = True
     result.data = bytes(out)
     return result
+
+
+# corrected-read count
+
+def corrected_steps(result: DecodeResult) -> int:
+    """What one line adds to ECC_COUNT: the steps with a corrected read.
+
+    Step j reads the entries of bytes 2j and 2j + 1 in one cycle, and the lane
+    reports one flag for both, so a step counts once however many of its two
+    entries are corrected.
+    """
+    return len({i // 2 for i in result.corrected_bytes})
 
 
 # header checks at the input

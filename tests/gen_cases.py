@@ -582,7 +582,68 @@ def main():
         for value in ecc_rows:
             f.write("%019x\n" % value)
 
-    print("%d tables, %d lines, %d ECC cases" % (TABLE_COUNT, len(records.rows), len(ecc_rows)))
+    count_rows = ecc_count_cases(rows, tables)
+    with open(os.path.join(OUT, "ecc_count.hex"), "w") as f:
+        f.write(BANNER + "\n")
+        for value in count_rows:
+            f.write("%016x\n" % value)
+
+    print("%d tables, %d lines, %d ECC cases, %d ECC_COUNT rows" % (TABLE_COUNT, len(records.rows), len(ecc_rows),
+                                                                 len(count_rows)))
+
+
+# ECC_COUNT flip sets and the model's count of each line under them. A flip row holds the entry (16 bits), the
+# codeword mask at bit 32 (27), the table set (bit 59), the flip set (60, 2 bits), 1 at bit 62 and the valid bit
+# 63. A count row holds the line (16), the model's count (16, 8 bits), its corrected reads (24, 8), the flip set
+# and the valid bit.
+FLIP_SPARSE = 0
+FLIP_EVERY = 1
+
+
+def ecc_count_cases(rows, tables):
+    rng = random.Random(20270301)
+    normal = [r for r in range(len(rows)) if rows[r] >> (META + 14) & 0xF == NORMAL]
+    lines_m = [r for r in normal if row_table(rows[r]) == TABLE_M]
+    lines_d = [r for r in normal if row_table(rows[r]) == TABLE_D]
+
+    def counts(table, flips, lines):
+        stored = fm.stored_codewords(table)
+        for u, mask in flips:
+            stored[u] ^= mask
+        out = []
+        for r in lines:
+            result = fm.decode_line(row_stream(rows[r]), stored)
+            assert not result.err and result.data == row_data(rows[r])
+            out.append((r, fm.corrected_steps(result), result.corrected_reads))
+        return out
+
+    # Three entries of set 0 (table M) on data, check and parity bits: at least eight lines read one and eight
+    # read none, and some step reads two, so that a count of reads would differ
+    reads = {u: sum(u in row_states(rows[r]) for r in lines_m) for u in range(SMALL_STATES)}
+    rare = sorted(u for u in reads if 0 < reads[u] <= 16)
+    while True:
+        entries = rng.sample(rare, 3)
+        sparse = list(zip(entries, (1 << 26, 1 << 8, 1 << 0)))
+        sparse_counts = counts(tables[TABLE_M], sparse, lines_m)
+        hit = [c for _, c, _ in sparse_counts if c]
+        shared = [c for _, c, n in sparse_counts if n > c]
+        if len(hit) >= 8 and len(sparse_counts) - len(hit) >= 8 and shared:
+            break
+
+    # every entry that the lines of table D read, in set 1, so that each such line counts 32
+    every = sorted({u for r in lines_d for u in row_states(rows[r])})
+    every = [(u, 1 << rng.randrange(fm.CODE_BITS)) for u in every]
+    every_counts = counts(tables[TABLE_D], every, lines_d)
+    assert all(c == 32 and n == 64 for _, c, n in every_counts)
+
+    out = []
+    for flip_set, table_set, flips, line_counts in ((FLIP_SPARSE, 0, sparse, sparse_counts),
+                                                    (FLIP_EVERY, 1, every, every_counts)):
+        for u, mask in flips:
+            out.append(u | mask << 32 | table_set << 59 | flip_set << 60 | 1 << 62 | 1 << 63)
+        for r, count, corrected in line_counts:
+            out.append(r | count << 16 | corrected << 24 | flip_set << 60 | 1 << 63)
+    return out
 
 
 if __name__ == "__main__":
