@@ -3,19 +3,20 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BENCH_JOBS ?= 3
 
-.PHONY: ci test-model bench bench-top bench-lane early withdrawn signoff own-checks model docs clean
+.PHONY: ci test-model bench bench-top bench-lane bench-eco early withdrawn signoff signoff-1.0-top own-checks model docs clean
 
 include flow/flow.mk
 include flow/fsed_top/top.mk
 include scripts/own_checks.mk
 include scripts/flat.mk
 include flow/handoff.mk
+include flow/eco/ecc_count.mk
 
 # everything CI runs; the two benches run beside the flow, whose own make
 # steps must stay in order
 ci: test-model
 	mkdir -p build
-	$(MAKE) bench-top > build/ci_bench_top.log 2>&1 & top=$$!; \
+	$(MAKE) bench-top bench-eco > build/ci_bench_top.log 2>&1 & top=$$!; \
 	$(MAKE) bench-lane > build/ci_bench_lane.log 2>&1 & lane=$$!; \
 	status=0; \
 	$(MAKE) lane-checks early withdrawn || status=1; \
@@ -35,39 +36,62 @@ bench-top:
 bench-lane:
 	signoff run signoff/fsed_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/fsed_lane.bench -j $(BENCH_JOBS)
 
+# the bench of release 1.1 on the patched RTL; its mutants and coverage run
+# in the ECO's sign-off
+bench-eco: eco-ecc-count-src
+	signoff run signoff/fsed_top_ecc_count.toml --only lock,design,bench --out build/signoff/fsed_top_ecc_count.bench -j $(BENCH_JOBS)
+
 early: lane-early top-early
 
 # the withdrawn macro in any netlist or layout built so far
 withdrawn: lane-synth top-synth
-	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard build/fsed_*/results/1_synth.v build/fsed_*/results/6_final.v build/fsed_*/results/6_final.gds)
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard $(addprefix build/*/results/,1_synth.v 6_final.v 6_final.gds))
 
-# Every level from RTL to GDS, lane first, each signed off, then the project's
-# own checks and the hand-off views. The top is made in a make of its own,
-# which finds the lane's views. The lane's sign-off runs beside the top's
-# flow, and the own checks and then the hand-off beside the top's sign-off
-# (8 + 6 and 8 + 4 threads); each writes its own log, printed once it ends.
-# Every step runs, and the target fails if any failed. SIGNOFF_FLAGS goes to
-# both sign-off runs (--release for a release: an open item then fails).
-# signoff refuses --record with --release, so figures are recorded in a run
-# of their own.
+# Release 1.1 from a clean checkout: both levels from RTL to GDS, the ECO on
+# the top's routed database, sign-off of the lane, the 1.0 top and the ECO'd
+# top, the project's own checks of the lane and of the ECO'd top, and the
+# hand-off views of 1.1. The top is made in a make of its own, which finds the
+# lane's views. Beside the top's flow run the lane's sign-off and then its own
+# checks (8 + 6 threads), beside the ECO the top's fill and GDS and then the
+# 1.0 top's sign-off (8 + 6), and beside the ECO'd top's sign-off its own
+# checks and then the hand-off (8 + 4) (chapter Release 1.1 ECO, section
+# Schedule). Each writes its own log, printed once it ends. Every step runs,
+# and the target fails if any failed. SIGNOFF_FLAGS goes to every sign-off
+# run (--release for a release: an open item then fails). signoff refuses
+# --record with --release, so figures are recorded in a run of their own.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 LANE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 6
+LANE_OWN_CHECKS = lane-checks scan-shift-lane four-state-lane
+ECO_OWN_CHECKS = withdrawn top-bumps eco-ecc-count-checks
 
 signoff:
 	@mkdir -p build/logs; status=0; \
 	$(MAKE) lane-final lane-views || exit 1; \
-	signoff run signoff/fsed_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1 & lane=$$!; \
-	$(MAKE) top-final; top=$$?; \
+	{ signoff run signoff/fsed_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1; \
+	  lane=$$?; $(MAKE) own-checks OWN_CHECKS="$(LANE_OWN_CHECKS)" > build/logs/own_checks_lane.log 2>&1 \
+	  && exit $$lane; exit 1; } & lane=$$!; \
+	$(MAKE) top-eco || { wait $$lane; cat build/logs/signoff_lane.log build/logs/own_checks_lane.log; exit 1; }; \
+	{ $(MAKE) top-final > build/logs/top_final.log 2>&1 \
+	  && signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1; } & top=$$!; \
+	$(MAKE) eco-ecc-count > build/logs/eco_ecc_count.log 2>&1; eco=$$?; \
+	cat build/logs/eco_ecc_count.log; \
 	wait $$lane || status=1; \
-	cat build/logs/signoff_lane.log; \
-	[ $$top -eq 0 ] || exit 1; \
-	signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1 & top=$$!; \
-	$(MAKE) own-checks > build/logs/own_checks.log 2>&1 || status=1; \
-	$(MAKE) handoff HANDOFF_THREADS=4 > build/logs/handoff.log 2>&1 || status=1; \
+	cat build/logs/signoff_lane.log build/logs/own_checks_lane.log; \
+	[ $$eco -eq 0 ] || { wait $$top; cat build/logs/top_final.log build/logs/signoff_top.log; exit 1; }; \
+	signoff run signoff/fsed_top_ecc_count.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/logs/signoff_eco.log 2>&1 & eco=$$!; \
+	$(MAKE) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" > build/logs/own_checks_eco.log 2>&1 || status=1; \
+	$(MAKE) eco-ecc-count-handoff HANDOFF_THREADS=4 > build/logs/handoff.log 2>&1 || status=1; \
 	wait $$top || status=1; \
-	cat build/logs/signoff_top.log build/logs/own_checks.log build/logs/handoff.log; \
+	wait $$eco || status=1; \
+	cat build/logs/top_final.log build/logs/signoff_top.log build/logs/signoff_eco.log \
+	  build/logs/own_checks_eco.log build/logs/handoff.log; \
 	exit $$status
+
+# sign-off of the 1.0 top alone, on the same build
+signoff-1.0-top: top-final
+	signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS)
 
 # each runs, and the target fails if any failed
 OWN_CHECKS = lane-checks withdrawn top-bumps top-targets scan-shift four-state flat-timing

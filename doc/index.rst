@@ -39,4 +39,5 @@ M2 to M6, the top adds M7, and M8 and M9 carry power.
    verification
    ordering_model
    design_review
+   eco
    integration

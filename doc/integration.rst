@@ -233,7 +233,9 @@ Registers
 ---------
 
 The register map, the table window and the data word of a table write are
-given in full in the chapter Interface, section APB interface.
+given in full in the chapter Interface, section APB interface. ``ECC_COUNT``
+(0x01C) exists from release 1.1. In release 1.0 that offset completes with
+``apb_pslverr``, so firmware that serves both can tell them apart by it.
 
 Loading tables
 --------------
@@ -256,6 +258,12 @@ in decode. A set thus loads in about 26 us (estimate). ``STATUS.ECC_CORR`` and
 ``STATUS.ECC_UNCORR`` report table errors seen during decoding, and a set that
 reports them is loaded again. ``irq`` is a level, high while an enabled
 ``STATUS`` bit is set, and it is cleared by writing 1 to the bit.
+
+From release 1.1, firmware reads ``ECC_COUNT`` to decide when and which set to
+load again. ``SET_MAP`` names the sets whose lines read corrected entries, so
+only those are rewritten, and ``COUNT`` gives the rate. To clear the register,
+write back the value read: corrections that arrive between the read and the
+write stay counted.
 
 Scan
 ----
@@ -327,7 +335,9 @@ Hand-off views
 ``make handoff`` builds the views of both levels from their final databases
 into ``build/handoff``, with the installed tools and the restricted-kit
 set-up, in which the macro set has no ``fakeram_256x64`` (``make kit``).
-``make signoff`` runs it after both levels are built. A manifest lists every
+The views of release 1.1 (``make eco-ecc-count-handoff``, which ``make
+signoff`` runs) are those of the ECO'd top with the lanes of release 1.0,
+whose views do not change; ``make handoff`` gives those of release 1.0. A manifest lists every
 file with its size, SHA-256 and the command that made it.
 
 =======  ==============================  ==========================================  ==========================================

@@ -75,6 +75,13 @@ Run                            Stimulus and checks
 ``+test=reset_load``           Two core resets inside a table load, then lines that check every OKAY write in
                                every lane; an APB reset and a core reset on a table write waiting behind a half
                                sent line.
+``+test=corners +seed=11``     Cases that the other runs do not reach. Table N in set 1 with each partner entry
+                               without address bit 7 written after it, then N lines through every lane. One entry
+                               of each bit count of table N stored with one bit of its count field flipped, for
+                               each of the four bits, read through each copy in every lane. 48 fills of the tag
+                               window, eight lines at a time, that put every tag in every lane with buffers 1 and
+                               2. Each reset with ``test_mode`` high, where it must act one edge after its port.
+``+test=ecc_count +seed=11``   Release 1.1 only (see below).
 =============================  ====================================================================================
 
 Every run checks each output beat (data, tag, ``err``, ``last``, channel and tag
@@ -109,7 +116,7 @@ The two figures become ``bench_cycles_per_line`` and ``bench_latency_cycles``,
 whose bounds are the goals of the top's limits file.
 
 Gate simulation and mutants repeat every run, so sign-off aims at 40 s for all
-of them. The ten runs simulate 300 us together, and the simulator covers about
+of them. The ten runs of release 1.0 simulate 300 us together, and the simulator covers about
 10 us of it each second on a free core, less on a busy machine. APB transfers
 take most of the time, because each one waits for the core and a table write
 takes about 60 ns. The workload run writes all of table A and half of set 1 for
@@ -133,6 +140,10 @@ Run                        Simulated  Wall time
 ``reset_load``             11 us      1.3 s
 All                        300 us     36.5 s
 =========================  =========  =========
+
+The run ``corners`` adds 25 us (2.4 s, with two other sign-off runs beside it,
+where the eleven runs took 30.8 s), and ``ecc_count`` 26 us (2.6 s, where the
+twelve runs of release 1.1 took 35.6 s at a load of about 12).
 
 Workload
 --------
@@ -236,23 +247,126 @@ decks       drc, lvs                                             On each level's
 project     lock, rebuilt, levels, goals, faults, record         ``goals`` holds the two bench figures.
 ==========  ===================================================  ===================================================
 
-The top's mutant draw leaves one survivor, ``err1`` of ``u_lane0.u_ingress``
-stuck at 0, which is the header-error flag of the lane's second ingress entry.
-No port of the top can show it. The flag holds the ``bc_err`` sent with the
-line's first beat, which is the input buffer's header check. The scoreboard
-takes the same header check into the tag's stream error bit when it allocates
-the tag, and the lane's ``st_err_stream`` can only set that bit, not clear it.
-A line with a header fault therefore carries ``err`` from its allocation on,
-whatever its lane reports, and for every other line the flag is 0. Nothing else
-reads ``st_err_stream``, and ``outN_err``, ``STATUS.STREAM_ERR``, ``apb_prdata``
-and ``irq`` all follow the scoreboard's bit. The fault is visible only at the
-lane's own ``st_err_stream``, which no testbench observes, because the lane is
-tested where it stands in the top. The stimulus is present, since the workload
-run sends sixteen header-fault lines in a row through both ingress entries of
-every lane. The masking follows from the RTL of the dispatch and the scoreboard
-and has not been proved. Sign-off's own proof does not finish on the whole top
-within its time limit, so the mutant is counted as a survivor, within the
-check's bars.
+Mutants
+~~~~~~~
+
+Each level is checked with the default draw and with the draws of seeds 7 and 13.
+
+=====  =========  ==========  ==========  ==========================================================
+Level  Draw       All         Control     Survivors
+=====  =========  ==========  ==========  ==========================================================
+top    default    29 of 30    20 of 20    ``u_lane0.u_ingress.err1`` stuck at 0
+top    seed 7     29 of 30    20 of 20    load condition of ``u_apb_bridge.request_addr``
+top    seed 13    30 of 30    20 of 20    none
+lane   default    30 of 30    20 of 20    none
+lane   seed 7     28 of 30    20 of 20    ``st_err_ecc`` outside ``st_done``, shift of the bit reader
+                                          in idle cycles
+lane   seed 13    29 of 30    18 of 20    ``line0[53]`` in ``last_word0`` of the ingress, enable of
+                                          ``u_ram_s0ae`` and ``u_ram_s1ae`` on odd reads
+=====  =========  ==========  ==========  ==========================================================
+
+The figures are from ``signoff run CONFIG --only lock,design,bench,mutants,coverage``
+with ``--seed 7``, ``--seed 13`` or neither. Before the run ``corners`` was added,
+the top's seed 7 draw caught 27 of 30 and its seed 13 draw 28 of 30, and the lane's
+seed 7 draw caught 28 of 30.
+
+No port of the top can show ``err1`` of ``u_lane0.u_ingress`` stuck at 0. The flag
+holds the ``bc_err`` sent with the line's first beat, which is the input buffer's
+header check. The scoreboard takes the same header check into the tag's stream error
+bit when it allocates the tag, and the lane's ``st_err_stream`` can only set that bit,
+not clear it. A line with a header fault therefore carries ``err`` from its allocation
+on, whatever its lane reports, and for every other line the flag is 0. Nothing else
+reads ``st_err_stream``, and ``outN_err``, ``STATUS.STREAM_ERR``, ``apb_prdata`` and
+``irq`` all follow the scoreboard's bit. The stimulus is present, since the workload
+run sends sixteen header-fault lines in a row through both ingress entries of every
+lane. The masking follows from the RTL and has not been proved.
+
+No APB sequence can expose the bridge mutant that loads ``request_addr``,
+``request_wdata`` and ``request_write`` at every ``apb_pclk`` edge with
+``acknowledge_seen`` low. The core reads the three registers once a transfer, when
+its request synchronizer first shows the request high, which is two or three ``clk``
+edges after ``request`` rises. Both designs load the same bus values at the edge at
+which ``request`` rises, and the mutant's first extra load comes one ``apb_pclk``
+period later. At the specified clocks the core has therefore taken its copy before
+the registers can differ. This holds even for a master that changes the address or
+data in a wait state, which APB forbids. Only such a master together with a core
+clock below about three times the APB clock would show the fault.
+
+The two lane survivors of seed 7 are not visible at the top's ports. With
+``final_step`` stuck at 1, ``st_err_ecc`` stays high from an uncorrectable read to
+the next line's load, but it is the same in every cycle with ``st_done``, and the
+top reads it only in the scoreboard under ``st_done`` of the same lane and a match
+of its buffer. A bench of the lane alone, which checks ``st_err_ecc`` low without
+``st_done``, would catch it. The bit reader mutant updates the window, its count,
+the refill select and the position in idle cycles. While idle, ``step`` is 0, so no
+table read, byte write or status depends on them, and the ingress takes its words
+from the entry's own select. The only way out of idle is a load, which takes
+priority and sets all four registers again. The mutant therefore changes only the
+address pins of disabled macros. Sign-off proved the same condition on the position
+register equivalent in the top's seed 13 draw.
+
+In the lane's seed 13 draw, the even bank of copy A enabled on odd reads
+(``fsed_tables``, ``ce_s0ae`` and ``ce_s1ae``) only adds a read. The top never
+writes a set while a line of that set is in the lane, and ``word_a`` selects the odd
+bank, so no output uses the read. ``line0[53]`` stuck at 1 in ``last_word0`` of the
+ingress reaches the window or the end marker only for lines of 7 or 8 bytes. The
+vectors have no such line, so this survivor stands until they do.
+
+Coverage
+~~~~~~~~
+
+The top reaches 99.7% of its lines and 99.6% of its branches, and the lane 100% of
+both. The branch of ``fsed_regs`` for a request that falls in ``EXECUTE`` (lines 137
+and 138) is not reachable at the specified clocks. ``EXECUTE`` lasts one cycle and
+follows the first cycle in which the core sees the request. ``request`` is a register
+of ``apb_clk`` and is held for at least one period of 10 ns, so the core sees it for
+at least nine cycles. The branch needs an ``apb_pclk`` period of about two ``clk``
+periods, which only the ``shift`` mode has, and there no functional transfer exists.
+
+Release 1.1
+~~~~~~~~~~~
+
+The ECO's bench is the released one with ``eco/ecc_count/tb.patch`` applied,
+and it runs on the patched RTL in ``build/eco_ecc_count/src``. The reference
+model counts a line's corrected reads as the lanes report them, in lane-cycles:
+``corrected_steps`` gives the number of steps in which the entry read for
+either of the step's two bytes is corrected, so one line with every entry
+flipped counts 32 and not 64. ``tests/gen_cases.py`` writes the count of every
+line under two sets of flips into ``tests/cases/ecc_count.hex``, and the bench
+recomputes each count from the entries that the model recorded and fails on a
+mismatch.
+
+``+test=ecc_count`` checks the register against the model and the chapter
+Interface, section Corrected-read count:
+
+- a count over 240 random lines of both sets with single-bit flips in set 0
+  only, exactly the model's sum, with ``SET_MAP`` 01;
+- the lane map after a core reset, with a corrected line walked through lanes
+  0 to 7 in the stated dispatch order, and the set map with the flips moved
+  to set 1;
+- write 1 to clear, the unused bits and the floor at 0 at a quiet point;
+- a read written back during a burst of 480 lines, and three more writes there,
+  with corrections in every cycle by construction (at least 16 lines in
+  flight), after which the count is the total less what was written;
+- saturation at 0xFFFF, with no wrap, then a write of 0xFFFF to clear it;
+- a clearing write swept over one lone line, which finds the write in the
+  cycle of the line's last correction: the count is then exactly 1, with the
+  line's lane and set bits set;
+- the lag, by two timed probes: ``STATUS.ECC_CORR`` sees the line exactly one
+  cycle before ``ECC_COUNT`` does, which rests on both reads being carried out
+  at the same cycle of their transfers;
+- ``rst_n`` alone in mid-count, read in the first transfer that the chapter
+  says is carried out after it, and ``apb_presetn`` alone, quiet and in
+  traffic, which leaves the register as it was.
+
+``+test=registers`` reads 0x01C as ``ECC_COUNT`` instead of a hole (0x03C
+takes its place among the holes). On the unpatched RTL, that run and
+``ecc_count`` fail at the first read of the register, as they should
+(``read of ECC_COUNT after reset: result 1``), and the other runs pass. Not
+tested: both resets together in mid-count, and one pair of faults together (a
+clearing write that wins over its cycle's events on the maps, with the
+corrections added before the floored subtraction), whose effects cancel in the
+sweep. Either fault alone fails it.
 
 CI runs ``signoff run --only lock,design,bench`` on both levels at each
 landing, adding mutants from the first landing whose bench passes and coverage

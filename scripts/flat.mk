@@ -8,11 +8,14 @@ CHECK_THREADS ?= 4
 FLAT_DIR := build/own/flat
 TARGETS_DIR := build/own/top_targets
 
-# every corner and mode, two sessions side by side
+# every corner and mode, two sessions side by side; FLAT_ARGS names other
+# netlists and parasitics
+FLAT_ARGS ?=
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	$(or $(PYTHON_EXE),python3) scripts/flat_timing.py --out $(FLAT_DIR) \
+	$(or $(PYTHON_EXE),python3) scripts/flat_timing.py --out $(FLAT_DIR) $(FLAT_ARGS) \
 	  --threads $(CHECK_THREADS) --sessions $(if $(filter 1,$(CHECK_THREADS)),1,2) \
 	  > $(FLAT_DIR)/flat_timing.log 2>&1 || status=1; \
 	cat $(FLAT_DIR)/flat_timing.log; \

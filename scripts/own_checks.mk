@@ -2,7 +2,7 @@
 # build/own and reads the netlists that the flow has built, without building
 # them: a missing netlist fails the check.
 
-.PHONY: scan-shift scan-shift-lane scan-shift-top four-state
+.PHONY: scan-shift scan-shift-lane scan-shift-top four-state four-state-lane
 
 PYTHON_EXE ?= python3
 OWN_DIR := build/own
@@ -27,6 +27,12 @@ four-state:
 	status=0; \
 	$(FOUR_STATE) top --source rtl --out $(OWN_DIR)/four_state_top || status=1; \
 	$(FOUR_STATE) top --source netlist --out $(OWN_DIR)/four_state_top_netlist || status=1; \
+	$(FOUR_STATE) lane --out $(OWN_DIR)/four_state_lane || status=1; \
+	$(FOUR_STATE) lane --source netlist --out $(OWN_DIR)/four_state_lane_netlist || status=1; \
+	exit $$status
+
+four-state-lane:
+	status=0; \
 	$(FOUR_STATE) lane --out $(OWN_DIR)/four_state_lane || status=1; \
 	$(FOUR_STATE) lane --source netlist --out $(OWN_DIR)/four_state_lane_netlist || status=1; \
 	exit $$status

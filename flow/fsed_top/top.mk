@@ -252,11 +252,11 @@ top-images: $(TOP_STAMPS)/place.done
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads $(TOP_THREADS) flow/fsed_top/images.tcl
 	test -s $(TOP_DIR)/images/3_place_placement.png
 
-# the bump sites in signoff/fsed_top.toml against those of the current grid
+# the bump sites in signoff/fsed_top_common.toml against those of the current grid
 top-bumps: $(TOP_STAMPS)/floorplan.done
 	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD_EXE) -exit -no_init scripts/bump_sites.tcl \
 	  > $(TOP_DIR)/logs/bump_sites.log 2>&1 || { tail -5 $(TOP_DIR)/logs/bump_sites.log; exit 1; }
 	sed -n '/^# VDD/,$$p' $(TOP_DIR)/logs/bump_sites.log > $(TOP_DIR)/bump_sites.toml
 	test -s $(TOP_DIR)/bump_sites.toml
-	sed -n '/^# VDD/,/^\]/p; /^# VSS/,/^\]/p' signoff/fsed_top.toml | diff - $(TOP_DIR)/bump_sites.toml \
+	sed -n '/^# VDD/,/^\]/p; /^# VSS/,/^\]/p' signoff/fsed_top_common.toml | diff - $(TOP_DIR)/bump_sites.toml \
 	  && echo "top-bumps: the bump sites match the grid"

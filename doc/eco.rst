@@ -1,0 +1,134 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the corrected-read count ``ECC_COUNT`` (chapter Interface,
+section Corrected-read count) as a functional ECO on the routed top of release
+1.0. The lanes, their databases and views are those of release 1.0. The RTL and
+flow scripts of release 1.0 are not edited, so ``make`` still builds the 1.0
+top, and the ECO starts from that top's routed database.
+
+The change
+----------
+
+The RTL change is ``eco/ecc_count/rtl.patch``. It touches three files of the
+top:
+
+- ``fsed_dispatch`` keeps, for each lane, the table set of the line that the
+  lane decodes (``lane_set``) and of the line waiting behind it
+  (``queued_set``). A line joins when its first beat is on the broadcast bus
+  and leaves at the lane's ``st_done``, since a lane decodes its lines in
+  arrival order.
+- ``fsed_regs`` registers the eight ``st_ecc_corr`` flags (``corrected``),
+  counts them into ``ecc_count`` with the write's subtraction, floor and
+  saturation, and keeps ``lane_map`` and ``set_map``. Word 7 reads the
+  register, so the read multiplexer and the error response change.
+- ``fsed_top`` connects the two.
+
+The testbench change is ``eco/ecc_count/tb.patch``: the test ``ecc_count``
+and the move of offset 0x01C from the holes to the registers (chapter
+Verification). The reference model's count (``corrected_steps``) and its data
+file are part of the repository, since the released bench does not read them.
+
+``make eco-ecc-count-src`` copies ``rtl/``, ``tb/`` and ``tests/`` to
+``build/eco_ecc_count/src`` and applies both patches there.
+
+Method
+------
+
+No tool computes a functional patch, so the ECO copies logic from a synthesis
+of the patched RTL into the routed database. Each step is a make target that
+reruns when the content of its inputs changes.
+
+1. Synthesis (``eco-ecc-count-synth``). The patched top is synthesized with
+   the release's synthesis script and settings. Its netlist is the ECO's
+   ``files.synth``.
+2. Registers to patch (``flow/eco/cone_patch.py``). Both synthesized netlists
+   are read, and each register common to them is compared by its next-state
+   function: a miter of the two fan-in cones, down to registers, ports and lane
+   pins, is swept by ABC, and a register whose output ABC cannot prove constant
+   is changed. Registers keep their names through synthesis, so they match by
+   name. The patch holds the 50 new registers and the 27 changed ones
+   (``response_data[25:0]`` and ``response_error``).
+3. Shared logic. A net of the new cones whose function equals, by proof, the
+   output of a gate of the release that is still in the routed database is
+   taken from that gate instead of being copied. The rest of the cones is
+   copied.
+4. Patch (``flow/eco/functional_eco.tcl``). The copied gates and the new
+   flip-flops are created in the routed database, the changed registers'
+   inputs are moved to the new cones, and gates that no longer drive anything
+   are removed back to the registers. New flip-flops are scan flops of the
+   same drive, as the flow's own scan insertion makes them.
+5. Placement. Each new cell starts at the mean place of the routed cells that
+   it connects to, and is legalised with every routed cell locked. Row pieces
+   under routed M1 and M2 wires are blocked meanwhile, because the router
+   checks no held wire against a cell.
+6. Clock and scan. Each new flop hangs on the nearest leaf buffer of its clock,
+   and is inserted in the top scan chain of its clock whose flop is nearest,
+   ahead of that flop. No chain exceeds 600 flops.
+7. Routing. Only new nets and nets whose pins changed are routed, every other
+   wire held as special wiring, as in the release's ECO script. The area of
+   the routed nets is then checked again with every wire in place. The router
+   does not check corner spacing against held wires, so markers of that kind
+   are left (60 on the first patched top, each between a routed net and a
+   held one). They are mended by giving the nets that they name back to the
+   router with their wires, where one pass that keeps every wire finds the
+   markers and passes that route again only the nets of a marker mend them.
+8. Timing ECO, fill, extraction and GDS. The top's own stages of the release
+   (``top-eco`` and ``top-final``) run on the ECO's folder, with the patched
+   database in the place of the detailed route's.
+
+Results are in ``build/eco_ecc_count``. ``signoff/fsed_top_ecc_count.toml``
+signs off the result with the top's locked limits, its own targets and a
+``[frozen]`` table against the release's routed database.
+
+Targets
+-------
+
+The ECO's own targets bound the figures of ``[frozen]`` from the size of the
+patch, not from its result. The patch copies 703 gates and adds 50 flip-flops
+(753 cells), of 773 nets in the new cones, 70 of which are taken from routed
+gates. The old cones of the 27 changed registers hold 113 gates that nothing
+else reads, in the release's synthesis.
+
+=================  =====  ===========================================================================
+Figure             Bound  Derivation
+=================  =====  ===========================================================================
+``cells_added``    880    the 753 cells of the patch, one hold buffer for each of the 50 new scan
+                          links, and a tenth of the copy (76) for the timing ECO's repairs
+``cells_removed``  153    the 113 gates of the old cones, with the flow's growth from synthesis to the
+                          routed top (25,101 / 18,627 = 1.35) for the buffers it added to them
+``cells_moved``    0      every routed cell is locked while new cells are legalised
+``nets_rerouted``  1,720  one net for each added cell (880), the 195 routed nets that the new cones
+                          read, the 27 old inputs of the changed registers, two nets for each removed
+                          cell (306), the scan link, clock leaf and scan enable of each new flop
+                          (150), and a tenth (156) for nets that the mend rounds route again
+=================  =====  ===========================================================================
+
+``[frozen]`` keeps the ports, the pin shapes and order, the outline, the
+placement and the clock tree. The removed gates and the added flops are listed
+under ``except`` with their reason: a removed cell breaks ``placement``, and an
+added flop is a new sink of the clock tree.
+
+Schedule
+--------
+
+``make signoff`` builds release 1.1 from a clean checkout. The stage times of
+the release 1.0 run (run record Make signoff 2, at 8 flow threads) and of the
+ECO's runs (run record ECO ECC count 1) give its plan:
+
+========================  =========  =============================================================
+Step                      Time       Beside it
+========================  =========  =============================================================
+lane to its views         1 h 42     nothing that needs a layout
+top to routed database    1 h 59     the lane's sign-off (6 jobs), then the lane's own checks
+                                     (4 threads)
+ECO                       about      the top's fill, extraction and GDS (9 min), then the 1.0
+                          1 h 15     top's sign-off (6 jobs, about 1 h 05)
+ECO'd top's sign-off      1 h 01     the ECO'd top's own checks, then the hand-off of 1.1
+                                     (4 threads)
+========================  =========  =============================================================
+
+The steps in the first column run one after the other, which comes to about
+6 hours, over the aim of about 5.5 hours. The ECO's route is the long step,
+mostly in the router's first passes over about 1,000 nets with every other
+net held. ``make signoff-1.0-top`` runs the 1.0 top's sign-off alone.

@@ -1,0 +1,119 @@
+# Release 1.1: the corrected-read count, a functional ECO on the routed top of
+# release 1.0. The 1.0 sources and scripts stay as they are. The patches in
+# eco/ecc_count are applied to a copy of the sources, the patched top is
+# synthesized with the top's own settings, and its changed registers' cones
+# are copied into the top's routed database (flow/eco/README in the
+# integration notes). Each stage reruns when the content of its inputs changes.
+
+.PHONY: eco-ecc-count eco-ecc-count-src eco-ecc-count-synth eco-ecc-count-patch eco-ecc-count-route eco-ecc-count-checks eco-ecc-count-handoff
+
+ECO_NAME := ecc_count
+ECO_DIR := build/eco_$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_VERILOG = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_VERILOG))
+
+# ORFS on the ECO's own folders; a variable given again on make's command
+# line replaces the earlier value
+ECO_FOLDERS = WORK_HOME=$(FSED_ROOT)/$(ECO_DIR) RESULTS_DIR=$(FSED_ROOT)/$(ECO_RESULTS) \
+  LOG_DIR=$(FSED_ROOT)/$(ECO_LOGS) REPORTS_DIR=$(FSED_ROOT)/$(ECO_REPORTS) OBJECTS_DIR=$(FSED_ROOT)/$(ECO_DIR)/objects
+ECO_ORFS = $(TOP_ORFS) $(ECO_FOLDERS) VERILOG_FILES="$(addprefix $(FSED_ROOT)/,$(ECO_VERILOG))"
+ECO_ORFS_BUILT = $(TOP_ORFS_BUILT) $(ECO_FOLDERS) VERILOG_FILES="$(addprefix $(FSED_ROOT)/,$(ECO_VERILOG))"
+
+# patched sources
+$(ECO_STAMPS)/src.in: FORCE
+	@$(STAMP) $@ rtl tb tests $(ECO_PATCHES)
+
+$(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.in
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+eco-ecc-count-src: $(ECO_STAMPS)/src.done
+
+# synthesis of the patched top, with the release's script and settings
+$(ECO_STAMPS)/synth.in: FORCE $(ECO_STAMPS)/src.done build/kit/asap7.done $(LANE_STUB) $(TOP_LANE_LEF)
+	@$(STAMP) $@ $(ECO_VERILOG) constraints/fsed_top.sdc $(TOP_FLOW_FILES) $(TOP_LANE_VIEWS) -- $(ECO_ORFS)
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.in $(if $(wildcard $(ECO_RESULTS)/1_synth.v),,FORCE)
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.v
+	touch $@
+
+eco-ecc-count-synth: $(ECO_STAMPS)/synth.done
+
+# The patch: cones of the new and changed registers, read from the patched
+# synthesis, and the gates of the release that they can share, read from its
+# synthesis and its routed database
+ECO_START := $(TOP_RESULTS)/5_2_route.odb
+ECO_CONES := $(ECO_DIR)/cones
+ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
+
+$(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
+	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
+	  flow/eco/cone_patch.py flow/eco/instances.tcl scripts/scan_shift.py flow/eco/functional_eco.tcl \
+	  -- $(TOP_THREADS)
+
+# New cells are placed with every routed cell locked, the new flops join the
+# nearest leaf of their clock and the nearest chain, and only nets whose pins
+# changed, or whose M1 and M2 wires cross a new cell, are routed again.
+$(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
+	@mkdir -p $(ECO_CONES) $(ECO_LOGS) $(ECO_REPORTS)
+	INSTANCES_DB=$(ECO_START) INSTANCES_LIST=$(ECO_CONES)/routed_instances.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads 1 flow/eco/instances.tcl > $(ECO_LOGS)/instances.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/instances.log; exit 1; }
+	$(PYTHON_EXE) flow/eco/cone_patch.py $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v --lane-stub $(LANE_STUB) \
+	  --liberty $(KIT_DIR)/lib/NLDM --instances $(ECO_CONES)/routed_instances.txt --out $(ECO_CONES) \
+	  | tee $(ECO_LOGS)/cone_patch.log | grep -v '^changed'
+	KIT_DIR=$(KIT_DIR) FUNCTIONAL_PREFIX=eco_$(ECO_NAME) FUNCTIONAL_INPUT=$(ECO_START) \
+	FUNCTIONAL_PATCH=$(ECO_CONES)/patch.tcl FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_drt.odb \
+	FUNCTIONAL_DRC=$(ECO_REPORTS)/functional_drc.rpt \
+	FUNCTIONAL_CELLS=$(ECO_REPORTS)/functional_cells.txt \
+	  $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/functional_eco.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/functional_eco.log; exit 1; }
+	@grep -E 'FLW-09(6[0-9])' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
+	@markers=$$(grep -c '^violation type' $(ECO_REPORTS)/functional_drc.rpt); \
+	[ "$$markers" = 0 ] || { echo "eco-ecc-count: the patch's route left $$markers markers"; exit 1; }
+	touch $@
+
+eco-ecc-count-patch: $(ECO_STAMPS)/patch.done
+
+# Timing ECO, fill, extraction and GDS: the top's own stages of the release,
+# run on the ECO's folder, from the patched database in the place of the
+# detailed route's
+ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) LANE_STUB=$(LANE_STUB) -o $(ECO_STAMPS)/route.done
+
+$(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	touch $@
+
+eco-ecc-count-route: $(ECO_STAMPS)/patched.done
+	$(ECO_TOP_MAKE) $(ECO_STAMPS)/final.done
+
+eco-ecc-count: eco-ecc-count-route
+
+# the project's own checks of the top, on the ECO'd top with the lanes of
+# the release; each runs, and the target fails if any failed
+ECO_OWN := $(OWN_DIR)/eco_$(ECO_NAME)
+
+eco-ecc-count-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory top-targets TOP_TARGETS_DB=$(ECO_RESULTS)/6_final.odb \
+	  TARGETS_DIR=$(ECO_OWN)/top_targets || status=1; \
+	$(SCAN_SHIFT) top --netlist $(ECO_RESULTS)/6_final.v --out $(ECO_OWN)/scan_top || status=1; \
+	$(FOUR_STATE) top --source rtl --rtl-root $(ECO_SRC) --out $(ECO_OWN)/four_state_top || status=1; \
+	$(FOUR_STATE) top --source netlist --netlist $(ECO_RESULTS)/1_synth.v --netlist $(LANE_RESULTS)/1_synth.v \
+	  --out $(ECO_OWN)/four_state_top_netlist || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_OWN)/flat \
+	  FLAT_ARGS="--top-netlist $(ECO_RESULTS)/6_final.v --top-spef $(ECO_RESULTS)/6_final.spef" || status=1; \
+	exit $$status
+
+# hand-off views of release 1.1: the ECO'd top with the lanes of the release
+eco-ecc-count-handoff:
+	$(ECO_TOP_MAKE) handoff
