@@ -73,6 +73,8 @@ reruns when the content of its inputs changes.
    held one). They are mended by giving the nets that they name back to the
    router with their wires, where one pass that keeps every wire finds the
    markers and passes that route again only the nets of a marker mend them.
+   On the first full run they fell from 60 to 9, 6 and 4 in three rounds of
+   about 12 minutes, which is not yet clean (run record ECO ECC count 1).
 8. Timing ECO, fill, extraction and GDS. The top's own stages of the release
    (``top-eco`` and ``top-final``) run on the ECO's folder, with the patched
    database in the place of the detailed route's.

@@ -50,6 +50,10 @@ make_signoff_1      both levels from   +13.7       0            +2.5      0     
 make_signoff_2      release 1.0, both  +13.7       0            +2.5      0           0, pass    25,101         release 1.0: SIGNOFF PASS on both levels
                     levels from a                                                                               with --release; the ECO's check mends
                     clean checkout                                                                              the two markers against held wires
+eco_ecc_count_1     release 1.1 ECO,   n/a         n/a          n/a       n/a         4 markers  n/a            cone patch proved by ABC; rows under M1
+                    routed, stopped                                                                             and M2 wires blocked for new cells;
+                    after 3 mends                                                                               markers against held wires mended with
+                                                                                                                the nets' wires kept, too slowly so far
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -5,7 +5,9 @@ memory-expansion controller. Compressed 64-byte lines arrive from the memory
 controller's read path in one or two 256-bit beats; eight decode lanes
 (`fsed_lane`) decode them with tANS tables held in SEC-DED protected SRAM, and
 the top (`fsed_top`) returns them in tag order on two credited 256-bit output
-channels. Firmware writes the tables over APB3. The block runs at 1.0 GHz on
+channels. Firmware writes the tables over APB3, and from release 1.1 reads
+a count of corrected table reads (`ECC_COUNT`), added as a functional ECO on
+the routed top of release 1.0. The block runs at 1.0 GHz on
 ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
 OpenROAD-flow-scripts. The specification is in `doc/` (start at
 `doc/index.rst`).
@@ -24,14 +26,25 @@ south margins.*
 --release` gave SIGNOFF PASS on `fsed_lane` (29 passed) and on `fsed_top` (30
 passed), with `signoff/pending` empty, on the build of one `make signoff`
 from a clean checkout with an empty build folder (`runs/make_signoff_2.rst`,
-4 h 49 min at pinned thread counts). Every own check passed. The make itself
-exited with status 2, because signoff refuses `--record` with `--release`
-and both its sign-off runs stopped before any check; the two passing runs
-were started by hand on the same build with the same command without
-`--record`. The hand-off of commit cccadb9, which adds the top's shift
-Liberty and the check of both abstracts, passed on the same build. Figures
-below come from `runs/make_signoff_2.rst` (commit 75fa1d0) unless another run
-is named; `runs/signoff.csv` holds them.
+4 h 49 min at pinned thread counts). Every own check passed. That make
+exited with status 2, because signoff refuses `--record` with `--release`;
+the two passing runs were started by hand on the same build. Figures below come from
+`runs/make_signoff_2.rst` (commit 75fa1d0) unless another run is named;
+`runs/signoff.csv` holds them.
+
+**Release 1.1 (`ECC_COUNT`) is not signed off.** Its specification, RTL and
+bench patches, ECO flow and sign-off configuration are in (chapter Release 1.1
+ECO). The patched bench passes every run on the patched RTL (bench 15 of 15
+items, 4.775 cycles a line, latency 42, mutants 29 of 30, in the ECO
+configuration's function checks), and its new checks fail on the unpatched
+RTL as they should. `make eco-ecc-count` patches the routed top of release
+1.0 (703 gates and 50 flops added, 109 gates removed, 1,020 nets routed), but
+its route still leaves corner-spacing markers against held wires: 60, then
+9, 6 and 4 after three mend rounds, when the run was stopped
+(`runs/eco_ecc_count_1.rst`, commit 19aedae). The timing ECO, fill and GDS
+of the ECO'd top, its sign-off, a recorded run of its configuration and the
+release run have therefore not been run. `make signoff`
+now builds release 1.1; `make signoff-1.0-top` signs off the 1.0 top alone.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
@@ -63,17 +76,33 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Port skew passes by 2 ps (48.0 ps of 50 at FF). The north margin's
-  branches reach it on one unbuffered wire of about 100 um over the north
-  lanes, and every other branch and lane clock pin has one more buffer stage
-  to meet it.
-- `make signoff` passes `SIGNOFF_FLAGS` to both sign-off runs; with
+- Release 1.1 is not signed off. Next: a whole `signoff run
+  signoff/fsed_top_ecc_count.toml --record` on the ECO built at the
+  release's pinned threads, the `[frozen]` exceptions (the removed gates and
+  the added flops by name), then the release run of `make signoff`.
+- The release run is planned at about 6 hours, over the aim of about 5.5,
+  because the ECO's route takes about an hour (chapter Release 1.1 ECO,
+  section Schedule).
+- The ECO's routed nets leave corner-spacing markers against held wires,
+  which the router does not check; the flow mends them in rounds of about 12
+  minutes, too slowly so far (64, 9, 6, 4 in the first full run), so
+  `make eco-ecc-count` does not finish clean yet.
+- Port skew passes by 2 ps (48.0 ps of 50 at FF) on release 1.0. The north
+  margin's branches reach it on one unbuffered wire of about 100 um over the
+  north lanes, and every other branch and lane clock pin has one more buffer
+  stage to meet it. The ECO's skew is not yet measured.
+- `make signoff` passes `SIGNOFF_FLAGS` to every sign-off run; with
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
 - The top's DRC deck runs on signoff's draw of windows (233 of 1,161); other
-  draws (`--seed`) have not been run on release 1.0.
-- One top mutant survives (lane ingress `err1`); no port shows it, as the
-  chapter Verification, section Sign-off checks, explains from the RTL (not proved).
+  draws (`--seed`) have not been run on either release.
+- Mutant survivors (chapter Verification, section Mutants): the top's lane
+  ingress `err1` (default draw) and the APB bridge's `request_addr` load
+  (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
+  outside `st_done` and the bit reader's idle shift (seed 7), argued, the
+  first visible only to a bench of the lane alone; and the lane's ingress
+  `line0[53]` (seed 13), which needs lines of 7 or 8 bytes that the vectors
+  do not have, with no test yet.
 - The four-state check of the top simulates `fsed_dispatch` and
   `fsed_output` as Yosys elaborates them, since Icarus does not parse their
   RTL.
@@ -90,7 +119,8 @@ and 4 buffers (seed 1), so 4 is the only one of the three that meets 5.0.
 
 The project needs the machine's tools where they are installed: `signoff`
 (the sign-off command, version 1.6d; only its SIGNOFF PASS is a sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in),
+OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in; the
+ECO's cone comparison runs Yosys's `yosys-abc`),
 Verilator 5, Icarus Verilog 13 (the four-state reset check), OpenSTA (`sta`,
 flat timing), Python 3.11 with pytest, and for `make model` the Debian package
 `rumur`. The ASAP7 platform is used through a run-time copy under `build/kit`
@@ -103,22 +133,23 @@ The test command, which `.ci/run` runs after installing what it uses:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-on both levels, the lane's flow through placement with its placement checks and
+on both levels, `signoff run --only lock,design,bench` on release 1.1's patched
+RTL, the lane's flow through placement with its placement checks and
 floorplan and scan target checks, and `signoff run --early` on the placed lane
 and on the top's synthesized netlist. A clean run takes about 20 minutes.
 
-Weaknesses known from the tests: the mutant draw of the top leaves one
-survivor, the lane's header-error flag of its second ingress entry, which no
-port shows because the scoreboard takes the input buffer's own header check
-into each tag's error bit (argued from the RTL, not proved; the workload run
-sends header-fault lines through both ingress entries of every lane). The bench's ten runs simulate 300 us, about 37 s on a loaded machine, and
-the whole bench check 225 to 280 s, over the 40 s aimed at (chapter
+Weaknesses known from the tests are the mutant survivors listed above. The
+bench's eleven runs simulate 325 us, about 31 to 37 s on a loaded machine,
+and the whole bench check 225 to 340 s, over the 40 s aimed at (chapter
 Verification). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from RTL to GDS, lane first, `signoff run` on each (the lane's beside the top's flow; `SIGNOFF_FLAGS=--release` for a release), and `make own-checks` and `make handoff` beside the top's `signoff run`; logs in `build/logs` |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session; the top's in `func` and `shift`), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, abstract, view, SDC read-back and withdrawn-macro checks and a manifest |
+| `make signoff` | release 1.1: both levels from RTL to GDS, the ECO on the top's routed database, `signoff run` on the lane, the 1.0 top and the ECO'd top (`SIGNOFF_FLAGS=--release` for a release), the own checks of the lane and of the ECO'd top, and the hand-off of 1.1; logs in `build/logs` (schedule in the chapter Release 1.1 ECO) |
+| `make eco-ecc-count` | the ECO of release 1.1 on the routed top: patched sources, synthesis, cone patch, placement, clock and scan, route of the changed nets, then the top's own timing ECO, fill and GDS, in `build/eco_ecc_count` |
+| `make eco-ecc-count-checks`, `eco-ecc-count-handoff` | the own checks of the ECO'd top (targets, scan shift, four-state reset, flat timing), and the hand-off views of 1.1 |
+| `make signoff-1.0-top`, `bench-eco` | `signoff run` on the 1.0 top alone; the bench of release 1.1 on the patched RTL |
+| `make handoff` | the hand-off views of release 1.0 in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session; the top's in `func` and `shift`), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, abstract, view, SDC read-back and withdrawn-macro checks and a manifest |
 | `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
@@ -133,6 +164,7 @@ is committed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `lane/`, `top/` |
+| `eco/` | release 1.1's RTL and testbench changes, as patches that make applies to a copy |
 | `tb/`, `tests/` | the top-level testbench; its case generator and generated vectors |
 | `model/` | Python reference model and its tests; `murphi/` ordering models |
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
