@@ -44,7 +44,8 @@
       "+test=reset_traffic +seed=8 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=9",
       "+test=reset_load +seed=10",
-      "+test=corners +seed=11"
+      "+test=corners +seed=11",
+      "+test=short +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,6 +81,13 @@ Run                            Stimulus and checks
                                each of the four bits, read through each copy in every lane. 48 fills of the tag
                                window, eight lines at a time, that put every tag in every lane with buffers 1 and
                                2. Each reset with ``test_mode`` high, where it must act one edge after its port.
+``+test=short +seed=12``       Lines of 5 to 10 bytes, 16 of each length, from a table in which 0x00 holds 62 of 64
+                               states, so that the end marker and the first window fall in the second or third word
+                               of the ingress entry. For each stream bit and value, some line of a length holds
+                               that value and decodes otherwise in the model with the bit flipped, wherever any
+                               line drawn for that length does. Each line is sent four times into an empty block,
+                               through four lanes, once for each ingress entry and table set. Release 1.0 only,
+                               since ``signoff`` allows twelve runs and release 1.1 already has twelve.
 ``+test=ecc_count +seed=11``   Release 1.1 only (see below).
 =============================  ====================================================================================
 
@@ -143,7 +150,9 @@ All                        300 us     36.5 s
 
 The run ``corners`` adds 25 us (2.4 s, with two other sign-off runs beside it,
 where the eleven runs took 30.8 s), and ``ecc_count`` 26 us (2.6 s, where the
-twelve runs of release 1.1 took 35.6 s at a load of about 12).
+twelve runs of release 1.1 took 35.6 s at a load of about 12). The run ``short``
+adds 11 us (1.1 to 1.2 s in sign-off runs of the lane and the top at a load of
+about 9), most of it the table load of both sets.
 
 Workload
 --------
@@ -261,14 +270,14 @@ top    seed 13    30 of 30    20 of 20    none
 lane   default    30 of 30    20 of 20    none
 lane   seed 7     28 of 30    20 of 20    ``st_err_ecc`` outside ``st_done``, shift of the bit reader
                                           in idle cycles
-lane   seed 13    29 of 30    18 of 20    ``line0[53]`` in ``last_word0`` of the ingress, enable of
-                                          ``u_ram_s0ae`` and ``u_ram_s1ae`` on odd reads
+lane   seed 13    30 of 30    18 of 20    enable of ``u_ram_s0ae`` and ``u_ram_s1ae`` on odd reads
 =====  =========  ==========  ==========  ==========================================================
 
 The figures are from ``signoff run CONFIG --only lock,design,bench,mutants,coverage``
 with ``--seed 7``, ``--seed 13`` or neither. Before the run ``corners`` was added,
 the top's seed 7 draw caught 27 of 30 and its seed 13 draw 28 of 30, and the lane's
-seed 7 draw caught 28 of 30.
+seed 7 draw caught 28 of 30. Before the run ``short`` was added, the lane's seed 13
+draw caught 29 of 30. The top's rows for seeds 7 and 13 are from runs without it.
 
 No port of the top can show ``err1`` of ``u_lane0.u_ingress`` stuck at 0. The flag
 holds the ``bc_err`` sent with the line's first beat, which is the input buffer's
@@ -308,9 +317,13 @@ register equivalent in the top's seed 13 draw.
 In the lane's seed 13 draw, the even bank of copy A enabled on odd reads
 (``fsed_tables``, ``ce_s0ae`` and ``ce_s1ae``) only adds a read. The top never
 writes a set while a line of that set is in the lane, and ``word_a`` selects the odd
-bank, so no output uses the read. ``line0[53]`` stuck at 1 in ``last_word0`` of the
-ingress reaches the window or the end marker only for lines of 7 or 8 bytes. The
-vectors have no such line, so this survivor stands until they do.
+bank, so no output uses the read.
+
+``line0[53]`` stuck at 1 in ``last_word0`` of the ingress, drawn by seed 13 in the
+lane, reaches the window or the end marker only for lines of 7 or 8 bytes. Only the
+run ``short`` sends such lines, and it catches the mutant. The same fault put by
+hand into a copy of the RTL fails that run at its first line of 7 bytes (``err 1,
+expected 0``), while the other eleven runs pass.
 
 Coverage
 ~~~~~~~~

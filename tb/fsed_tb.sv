@@ -7,7 +7,7 @@ module fsed_tb;
   // vector files written by tests/gen_cases.py
   localparam int RECORD_BITS = 1632;
   localparam int MAX_RECORDS = 400;
-  localparam int TABLE_COUNT = 11;
+  localparam int TABLE_COUNT = 12;
   localparam int ENTRIES = 512;
   localparam int ECC_CASES = 160;
 
@@ -22,6 +22,7 @@ module fsed_tb;
   localparam int TABLE_M_ONES = 8;
   localparam int TABLE_A_LAST = 9;
   localparam int TABLE_EIGHT = 10;
+  localparam int TABLE_ZERO = 11;
 
   localparam int KIND_NORMAL = 0;
   localparam int KIND_MISSING_MARKER = 1;
@@ -267,13 +268,18 @@ module fsed_tb;
     $readmemh("tests/cases/lines.hex", records);
     $readmemh("tests/cases/tables.hex", table_words);
     $readmemh("tests/cases/ecc.hex", ecc_cases);
+    $readmemh("tests/cases/short_table.hex", table_words, TABLE_ZERO*ENTRIES);
     record_count = 0;
+    while (record_count < MAX_RECORDS && records[record_count][1619] === 1'b1) record_count++;
+    $readmemh("tests/cases/short_lines.hex", records, record_count);
     while (record_count < MAX_RECORDS && records[record_count][1619] === 1'b1) record_count++;
     ecc_count = 0;
     while (ecc_count < ECC_CASES && ecc_cases[ecc_count][67] === 1'b1) ecc_count++;
     if (record_count < 100 || ecc_count < 4)
       fail($sformatf("vectors missing: %0d lines, %0d ECC cases", record_count, ecc_count));
     for (int r = 0; r < record_count; r++) begin
+      if (int'(records[r][1631:1620]) != r)
+        fail($sformatf("vector line %0d is numbered %0d", r, records[r][1631:1620]));
       rec_len_of[r] = int'(records[r][1606:1600]);
       rec_beats_of[r] = int'(records[r][1608:1607]);
       rec_table_of[r] = int'(records[r][1612:1609]);
@@ -2973,6 +2979,40 @@ module fsed_tb;
     check_status("corners");
   endtask
 
+  // Lines of 5 to 10 bytes of table ZERO, whose end marker and first window fall in the second or third word of
+  // the ingress entry. Each group of eight lines of one length is sent four times into an empty block, where the
+  // lines take lanes 0 to 7 in turn. Sends 0 and 1 are in set 0 and sends 2 and 3 in set 1, each send fills the
+  // other ingress entry of every lane, and each moves the group up one lane.
+  task automatic test_short();
+    int sent;
+    load_table(0, TABLE_ZERO, table_need[TABLE_ZERO]);
+    load_table(1, TABLE_ZERO, table_need[TABLE_ZERO]);
+    sent = 0;
+    for (int length = 5; length <= 10; length++) begin
+      int group [$];
+      for (int i = 0; i < normal_n[TABLE_ZERO]; i++) begin
+        if (rec_len(normal_recs[TABLE_ZERO][i]) == length) group.push_back(normal_recs[TABLE_ZERO][i]);
+      end
+      if (group.size() == 0 || group.size() % LANES != 0)
+        fail($sformatf("bench: %0d lines of %0d bytes, expected groups of %0d", group.size(), length, LANES));
+      for (int base = 0; base + LANES <= group.size(); base += LANES) begin
+        for (int send = 0; send < 4; send++) begin
+          int recs [$];
+          bit sets [$];
+          for (int k = 0; k < LANES; k++) begin
+            recs.push_back(group[base + (k - send + LANES) % LANES]);
+            sets.push_back(send >= 2);
+          end
+          send_in_order(recs, sets, 2000);
+          sent += LANES;
+        end
+      end
+    end
+    if (lines_out != longint'(sent)) fail($sformatf("short lines: %0d lines out, %0d sent", lines_out, sent));
+    check_counts("short lines");
+    check_status("short lines");
+  endtask
+
   // each test runs in its own process
   event test_start;
   bit test_done = 1'b0;
@@ -3073,6 +3113,15 @@ module fsed_tb;
     if (test_name == "corners") begin
       test_known = 1'b1;
       test_corners();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "short") begin
+      test_known = 1'b1;
+      test_short();
       test_done = 1'b1;
     end
   end

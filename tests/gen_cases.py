@@ -29,6 +29,8 @@ TABLE_M_ONES = 8
 TABLE_A_LAST = 9
 TABLE_EIGHT = 10
 TABLE_COUNT = 11
+# written to a file of its own, after the tables above
+TABLE_ZERO = 11
 
 # a small table is a 64-state code placed in a window of the 512 states
 SMALL_LOG = 6
@@ -588,8 +590,94 @@ def main():
         for value in count_rows:
             f.write("%016x\n" % value)
 
-    print("%d tables, %d lines, %d ECC cases, %d ECC_COUNT rows" % (TABLE_COUNT, len(records.rows), len(ecc_rows),
+    first_short = len(rows)
+    short_lines(records, tables)
+    with open(os.path.join(OUT, "short_table.hex"), "w") as f:
+        f.write(BANNER + "\n")
+        f.write("// table %d\n" % TABLE_ZERO)
+        for word in fm.table_write_words(tables[TABLE_ZERO]):
+            f.write("%08x\n" % word)
+    with open(os.path.join(OUT, "short_lines.hex"), "w") as f:
+        f.write(BANNER + "\n")
+        for value in rows[first_short:]:
+            f.write("%0*x\n" % (RECORD_BITS // 4, value))
+
+    print("%d tables, %d lines, %d ECC cases, %d ECC_COUNT rows" % (TABLE_COUNT + 1, len(records.rows), len(ecc_rows),
                                                                  len(count_rows)))
+
+
+# Lines of 5 to 10 bytes, whose last byte falls in the second or third word of the ingress entry. Only a table in
+# which one symbol costs almost no bits gives them: 0x00 holds 62 of the 64 states of a small table, whose window
+# straddles state 256 so that the high bits of the initial states take both values.
+SHORT_LENGTHS = range(5, 11)
+SHORT_PER_LENGTH = 16
+SHORT_CANDIDATES = 120
+SHORT_OFFSET = 224
+
+
+def short_lines(records, tables):
+    rng = random.Random(20270412)
+    records.rng = rng
+    table = small_table(small_norm(((0x00, 62), (0xFF, 1), (0x01, 1))), SHORT_OFFSET, 0xEE)
+    tables[TABLE_ZERO] = table
+    window = range(SHORT_OFFSET, SHORT_OFFSET + SMALL_STATES)
+    targets = fm.encode_map(table)
+
+    # The entries outside the window are never written, so a decode that strays there meets the filler in the
+    # model and whatever the macro holds in the core. A bit counts as seen only where a flip changes the decode
+    # both with the filler and with those entries cleared to zero.
+    cleared = [e if u in window else fm.Entry(0, 0, 0) for u, e in enumerate(table)]
+
+    def outcome(stream, view):
+        result = fm.decode_line(stream, view)
+        return result.err, result.data
+
+    def seen(stream):
+        value = int.from_bytes(stream, "little")
+        clean = [outcome(stream, view) for view in (table, cleared)]
+        pairs = set()
+        for p in range(8 * len(stream)):
+            flipped = (value ^ 1 << p).to_bytes(len(stream), "little")
+            if all(outcome(flipped, view) != want for view, want in zip((table, cleared), clean)):
+                pairs.add((p, value >> p & 1))
+        return pairs
+
+    # mostly zero lines with a few bytes of 0xFF and 0x01
+    candidates = {length: [] for length in SHORT_LENGTHS}
+    while min(len(c) for c in candidates.values()) < SHORT_CANDIDATES:
+        line = bytearray(fm.LINE_BYTES)
+        for i in rng.sample(range(fm.LINE_BYTES), rng.randrange(8)):
+            line[i] = rng.choice((0xFF, 0x01))
+        stream = encode(rng, table, targets, bytes(line), window)
+        if stream is not None and len(stream) in candidates and len(candidates[len(stream)]) < SHORT_CANDIDATES:
+            candidates[len(stream)].append((bytes(line), stream))
+
+    # Per length, lines that between them see each stream bit at 0 and at 1. Each candidate in turn is taken
+    # first and the rest picked for their rarest unseen pair, until one choice sees every pair.
+    def pick(pool, first, reach, weight):
+        chosen = [first]
+        got = set(first[2])
+        while len(chosen) < SHORT_PER_LENGTH:
+            choices = [item for item in pool if item not in chosen]
+            if reach - got:
+                rarest = max(reach - got, key=lambda pair: (weight[pair], pair))
+                choices = [item for item in choices if rarest in item[2]]
+            best = max(choices, key=lambda item: sum(weight[pair] for pair in item[2] - got))
+            chosen.append(best)
+            got |= best[2]
+        return chosen, got
+
+    for length in SHORT_LENGTHS:
+        pool = [(line, stream, seen(stream)) for line, stream in candidates[length]]
+        reach = set().union(*(pairs for _, _, pairs in pool))
+        weight = {pair: 1.0 / sum(pair in pairs for _, _, pairs in pool) for pair in reach}
+        for first in pool:
+            chosen, got = pick(pool, first, reach, weight)
+            if got == reach:
+                break
+        for line, stream, _ in chosen:
+            records.add(TABLE_ZERO, stream, NORMAL, expect=line)
+        assert got == reach, "lines of %d bytes leave stream bits unseen: %s" % (length, sorted(reach - got))
 
 
 # ECC_COUNT flip sets and the model's count of each line under them. A flip row holds the entry (16 bits), the

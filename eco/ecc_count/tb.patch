@@ -1,6 +1,6 @@
 --- a/tb/fsed_tb.sv
 +++ b/tb/fsed_tb.sv
-@@ -45,6 +45,7 @@
+@@ -46,6 +46,7 @@
    localparam logic [12:0] REG_ECC_FLIP = 13'h010;
    localparam logic [12:0] REG_LINES = 13'h014;
    localparam logic [12:0] REG_RELEASE = 13'h018;
@@ -8,7 +8,7 @@
    localparam logic [31:0] ID_VALUE = 32'h46534544;
    localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'(WINDOW), 4'(LANES), 4'(LINE_BUFFERS)};
  
-@@ -2343,6 +2344,8 @@
+@@ -2349,6 +2350,8 @@
      int r;
      int u;
      int two_beats;
@@ -17,7 +17,7 @@
      expect_irq(1'b0);
      read_check(REG_ID, ID_VALUE, "ID");
      read_check(REG_CONFIG, CONFIG_VALUE, "CONFIG");
-@@ -2353,6 +2356,9 @@
+@@ -2359,6 +2362,9 @@
      read_check(REG_ECC_FLIP, 32'h0, "ECC_FLIP after reset");
      read_check(REG_LINES, 32'h0, "LINES after reset");
      read_check(REG_RELEASE, 32'h0, "RELEASE after reset");
@@ -27,7 +27,7 @@
      write_ok(REG_IRQ_ENABLE, 32'hFFFF_FFF0);
      read_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE unused bits");
      write_ok(REG_IRQ_ENABLE + 13'd2, 32'h5);
-@@ -2369,7 +2375,7 @@
+@@ -2375,7 +2381,7 @@
        logic [12:0] holes [11];
        logic [12:0] window [6];
        // one address bit above the registers at a time, over each register offset
@@ -36,7 +36,7 @@
        window = '{13'h1000, 13'h1004, 13'h17FC, 13'h1800, 13'h1A00, 13'h1FFC};
        foreach (holes[i]) begin
          expect_error(1'b0, holes[i]);
-@@ -2400,10 +2406,17 @@
+@@ -2406,10 +2412,17 @@
      u = rec_state(r, 7);
      flip_entry_of(u, 32'h0000_0400, FLIP_CORR);
      irq_event(ECC_CORR, r, 1'b0);
@@ -54,7 +54,7 @@
  
      // STATUS and IRQ_ENABLE belong to the core domain and stay through an APB reset
      irq_check = 1'b0;
-@@ -2418,6 +2431,7 @@
+@@ -2424,6 +2437,7 @@
      check_status("STATUS after an APB reset");
      read_check(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after an APB reset");
      read_check(REG_ECC_FLIP, 32'h0000_1234, "ECC_FLIP after an APB reset");
@@ -62,7 +62,7 @@
      wait_apb_cycles(8);
  
      // a core reset returns them to their reset values
-@@ -2431,6 +2445,7 @@
+@@ -2437,6 +2451,7 @@
      read_check(REG_ECC_FLIP, 32'h0, "ECC_FLIP after a core reset");
      read_check(REG_LINES, 32'h0, "LINES after a core reset");
      read_check(REG_RELEASE, 32'h0, "RELEASE after a core reset");
@@ -70,8 +70,8 @@
      send_one(pick(TABLE_M), 1'b0);
      check_counts("after core reset");
      wait_apb_cycles(6);
-@@ -2973,6 +2988,495 @@
-     check_status("corners");
+@@ -3013,6 +3028,495 @@
+     check_status("short lines");
    endtask
  
 +  // ECC_COUNT, from release 1.1
