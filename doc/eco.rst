@@ -65,19 +65,32 @@ reruns when the content of its inputs changes.
 6. Clock and scan. Each new flop hangs on the nearest leaf buffer of its clock,
    and is inserted in the top scan chain of its clock whose flop is nearest,
    ahead of that flop. No chain exceeds 600 flops.
-7. Routing. Only new nets and nets whose pins changed are routed, every other
-   wire held as special wiring, as in the release's ECO script. The area of
-   the routed nets is then checked again with every wire in place. The router
-   does not check corner spacing against held wires, so markers of that kind
-   are left (60 on the first patched top, each between a routed net and a
-   held one). They are mended by giving the nets that they name back to the
-   router with their wires, where one pass that keeps every wire finds the
-   markers and passes that route again only the nets of a marker mend them.
-   On the first full run they fell from 60 to 9, 6 and 4 in three rounds of
-   about 12 minutes, which is not yet clean (run record ECO ECC count 1).
-8. Timing ECO, fill, extraction and GDS. The top's own stages of the release
-   (``top-eco`` and ``top-final``) run on the ECO's folder, with the patched
-   database in the place of the detailed route's.
+7. Timing. The copied cones come as synthesized, and on the first patched
+   top ``ecc_count`` missed setup by 315 ps. After the patch is globally
+   routed, setup is repaired on global-route parasitics of every net at a
+   margin of 0. A routed cell that the resizer makes larger keeps its place
+   if it overlaps no other routed cell there, and gets its own size back
+   otherwise, so that no routed cell moves. Hold is not repaired here (see
+   the run record), and is left to sign-off.
+8. Routing. Only new nets, nets whose pins changed and the nets of resized
+   routed cells are routed, every other wire held as special wiring, as in
+   the release's ECO script.
+9. The top's ECO stage of the release (``top-eco``) runs on the ECO's folder
+   with ``TOP_ECO=0``, which extracts and reports the patched database and
+   passes it through. Its own repair would route about 350 nets again and
+   check them one at a time, about 12 s a net.
+10. Mend (``flow/eco/route_mend.tcl``). The router passes once over the whole
+    top with every wire in place and as an ordinary net, which keeps every
+    wire and finds the markers, and then routes again only the nets that a
+    marker names until none is left. In the ECO's own routing session the
+    router missed corner spacing and end-of-line keep-out against held
+    wires, so those markers show only in this view. Non-default rules are
+    off during the pass: on the release's top all 32 markers of this view
+    were the double spacing of clock nets against rails and signals at or
+    above the layers' minimum spacing. The pass over the whole top takes
+    about 30 minutes at 8 threads.
+11. Fill, extraction and GDS. The top's own stage of the release
+    (``top-final``) runs on the ECO's folder.
 
 Results are in ``build/eco_ecc_count``. ``signoff/fsed_top_ecc_count.toml``
 signs off the result with the top's locked limits, its own targets and a

@@ -58,7 +58,7 @@ ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 $(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
 	  flow/eco/cone_patch.py flow/eco/instances.tcl scripts/scan_shift.py flow/eco/functional_eco.tcl \
-	  -- $(TOP_THREADS)
+	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE)
 
 # New cells are placed with every routed cell locked, the new flops join the
 # nearest leaf of their clock and the nearest chain, and only nets whose pins
@@ -74,26 +74,46 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
 	KIT_DIR=$(KIT_DIR) FUNCTIONAL_PREFIX=eco_$(ECO_NAME) FUNCTIONAL_INPUT=$(ECO_START) \
 	FUNCTIONAL_PATCH=$(ECO_CONES)/patch.tcl FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_drt.odb \
 	FUNCTIONAL_DRC=$(ECO_REPORTS)/functional_drc.rpt \
-	FUNCTIONAL_CELLS=$(ECO_REPORTS)/functional_cells.txt \
+	FUNCTIONAL_CELLS=$(ECO_REPORTS)/functional_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
+	FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	  $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/functional_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/functional_eco.log; exit 1; }
 	@grep -E 'FLW-09(6[0-9])' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
-	@markers=$$(grep -c '^violation type' $(ECO_REPORTS)/functional_drc.rpt); \
-	[ "$$markers" = 0 ] || { echo "eco-ecc-count: the patch's route left $$markers markers"; exit 1; }
 	touch $@
 
 eco-ecc-count-patch: $(ECO_STAMPS)/patch.done
 
-# Timing ECO, fill, extraction and GDS: the top's own stages of the release,
-# run on the ECO's folder, from the patched database in the place of the
-# detailed route's
-ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) LANE_STUB=$(LANE_STUB) -o $(ECO_STAMPS)/route.done
+# Extraction, fill and GDS: the top's own stages of the release, run on the
+# ECO's folder, from the patched database in the place of the detailed
+# route's. The patch is repaired for timing before its route, so the
+# release's timing ECO passes it through (TOP_ECO=0); its route would open
+# about 350 nets again and check them one at a time.
+ECO_TOP_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) LANE_STUB=$(LANE_STUB) TOP_ECO=0 -o $(ECO_STAMPS)/route.done
 
 $(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
 
+# The router then passes once over the whole top with every wire in place
+# and mends what it finds, since the held-wire sessions leave markers that
+# only this view shows. It rewrites the database of the top's ECO stage, so
+# it also reruns when that stage has run again.
+$(ECO_STAMPS)/mend.in: FORCE $(ECO_STAMPS)/eco.done
+	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/route_mend.tcl -- $(TOP_THREADS)
+
+$(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/eco.done
+	MEND_INPUT=$(ECO_RESULTS)/5_2_route.odb MEND_OUTPUT=$(ECO_RESULTS)/5_2_mend.odb KIT_DIR=$(KIT_DIR) \
+	MEND_DRC=$(ECO_REPORTS)/5_5_mend_drc.rpt MEND_NETS=$(ECO_REPORTS)/5_5_mend_nets.txt \
+	  $(ECO_OPENROAD) flow/eco/route_mend.tcl > $(ECO_LOGS)/5_5_mend.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/5_5_mend.log; exit 1; }
+	@grep -E 'FLW-098[0-2]' $(ECO_LOGS)/5_5_mend.log
+	mv $(ECO_RESULTS)/5_2_mend.odb $(ECO_RESULTS)/5_2_route.odb
+	touch $@
+
 eco-ecc-count-route: $(ECO_STAMPS)/patched.done
+	$(ECO_TOP_MAKE) $(ECO_STAMPS)/eco.done
+	$(MAKE) --no-print-directory $(ECO_STAMPS)/mend.done
 	$(ECO_TOP_MAKE) $(ECO_STAMPS)/final.done
 
 eco-ecc-count: eco-ecc-count-route

@@ -94,99 +94,13 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# check of the routed nets
-# As in the release's ECO, the area of the routed nets is checked again in a
-# session of its own, with every wire in place, and a marker between two nets
-# that names a routed one goes to the mend loop. The whole area is checked in
-# one call, since each call sets the design up again (about 12 s on the top,
-# so one call a net took 40 minutes for 1,600 nets). The box is 4 um wider
-# than the routed wires, and its edges report false markers, so only markers
-# inside the wires' extent count.
-if {[info exists ::env(FUNCTIONAL_CHECK_DB)]} {
-  read_db $::env(FUNCTIONAL_CHECK_DB)
-  set block [ord::get_db_block]
-  set scale [$block getDbUnitsPerMicron]
-  set margin [expr {4 * $scale}]
-  set source [open $::env(FUNCTIONAL_ROUTED_NETS)]
-  set routed_names [split [read -nonewline $source] \n]
-  close $source
-  set xs {}
-  set ys {}
-  foreach name $routed_names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[llength $shape] == 3} {
-        lappend xs [lindex $shape 1]
-        lappend ys [lindex $shape 2]
-      } else {
-        lappend xs [lindex $shape 1] [lindex $shape 3]
-        lappend ys [lindex $shape 2] [lindex $shape 4]
-      }
-    }
-  }
-  set found {}
-  if {$xs ne ""} {
-    set x1 [tcl::mathfunc::min {*}$xs]
-    set y1 [tcl::mathfunc::min {*}$ys]
-    set x2 [tcl::mathfunc::max {*}$xs]
-    set y2 [tcl::mathfunc::max {*}$ys]
-    set check_file [file rootname $::env(FUNCTIONAL_CHECK_DB)]_check.rpt
-    drt::check_drc -box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
-      -output_file $check_file -marker_name functional_check
-    set source [open $check_file]
-    set text [read $source]
-    close $source
-    file delete $check_file
-    foreach {marker type sources bx1 by1 bx2 by2 layer} [regexp -all -inline \
-        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-      set names [lsort -unique [lmap item [regexp -all -inline {net:\S+} $sources] {string range $item 4 end}]]
-      set inside [expr {$bx1 * $scale >= $x1 && $by1 * $scale >= $y1 && $bx2 * $scale <= $x2 && $by2 * $scale <= $y2}]
-      set ours 0
-      foreach item $names {
-        if {$item in $routed_names || [string map {\\ {}} $item] in $routed_names} {
-          set ours 1
-        }
-      }
-      if {[llength $names] >= 2 && $inside && $ours} {
-        dict set found "$type $bx1 $by1 $bx2 $by2 $layer" $marker
-      }
-    }
-  }
-  set sink [open $::env(FUNCTIONAL_DRC) a]
-  foreach marker [dict values $found] {
-    puts $sink $marker
-  }
-  close $sink
-  utl::info FLW 970 "functional_eco: [dict size $found] markers against held wires around [llength $routed_names] routed nets"
-  exit
-}
-
 # routing step
 # As in the release's ECO script, nets without wires are routed in a session
-# of their own while every other net holds its wires as special wiring. The
-# router does not check corner spacing against special wiring, which left
-# about one marker for every 17 routed nets, each against a held wire. The
-# nets named by such markers are therefore given back to the router with
-# their wires as ordinary nets (FUNCTIONAL_REGULAR_NETS), so that it checks
-# and mends them together.
+# of their own while every other net holds its wires as special wiring.
 if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
   read_db $::env(FUNCTIONAL_ROUTE_DB)
   source $kit/fastroute.tcl
   set block [ord::get_db_block]
-  set regular {}
-  if {[info exists ::env(FUNCTIONAL_REGULAR_NETS)]} {
-    set source [open $::env(FUNCTIONAL_REGULAR_NETS)]
-    foreach name [split [read -nonewline $source] \n] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        dict set regular [$net getName] 1
-      }
-    }
-    close $source
-  }
   if {[info exists ::env(FUNCTIONAL_OPEN_NETS)]} {
     set source [open $::env(FUNCTIONAL_OPEN_NETS)]
     foreach name [split [read -nonewline $source] \n] {
@@ -204,7 +118,7 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {$wire eq "NULL" || [dict exists $regular [$net getName]]} {
+    if {$wire eq "NULL"} {
       lappend routed $net
       continue
     }
@@ -230,24 +144,12 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
     $net setSpecial
     lappend held [list $net $wire $swire $guides]
   }
-  utl::info FLW 972 "functional_eco: [llength $held] nets keep their wires, [llength $routed] go to the router,\
-    [dict size $regular] of them with their wires"
-  # The first passes route every net in their tiles again (rip-up mode 1),
-  # which a mend, whose nets all have wires, must not do. A mend starts with
-  # one pass in rip-up mode 3, which keeps every wire and finds the markers
-  # among the nets given back, and the passes that route again only the nets
-  # of a marker (mode 0) then mend them. With those nets held, the router saw
-  # none of them.
+  utl::info FLW 972 "functional_eco: [llength $held] nets keep their wires, [llength $routed] go to the router"
   detailed_route -no_pin_access -single_step_dr -output_drc $::env(FUNCTIONAL_DRC) -verbose 1
-  set mend [expr {[info exists ::env(FUNCTIONAL_MEND)] && $::env(FUNCTIONAL_MEND)}]
-  if {$mend} {
-    drt::step_dr 7 0 8 8 32 16 0.95 3 0
-  } else {
-    foreach {offset marker_cost} {0 0 -2 8 -5 8} {
-      drt::step_dr 7 $offset 3 8 $marker_cost 8 0.95 1 1
-      if {[detailed_route_num_drvs] <= 100} {
-        break
-      }
+  foreach {offset marker_cost} {0 0 -2 8 -5 8} {
+    drt::step_dr 7 $offset 3 8 $marker_cost 8 0.95 1 1
+    if {[detailed_route_num_drvs] <= 100} {
+      break
     }
   }
   set offsets {0 -1 -2 -3 -4 -5 -6}
@@ -274,6 +176,19 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
   exit
 }
 
+# both repair corners, as in the flow, with the lanes' views
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach file [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_*]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach file $::env(FUNCTIONAL_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $file
+  }
+}
+
 set prefix $::env(FUNCTIONAL_PREFIX)
 read_db $::env(FUNCTIONAL_INPUT)
 source $kit/fastroute.tcl
@@ -289,8 +204,10 @@ foreach net [$block getNets] {
   }
 }
 set locations_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
   dict set locations_before [$inst getName] [$inst getLocation]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -427,7 +344,7 @@ utl::info FLW 961 "functional_eco: [llength $removed] gates removed with the old
 # placement
 # Each new cell starts at the mean place of the routed cells that it
 # connects to, and cells that touch only new cells at the mean of their
-# neighbours, over a few rounds. Legalisation then moves only the new cells.
+# neighbours, over a few rounds.
 set new_cells [concat $added_gates [lmap item $added_flops {lindex $item 0}]]
 set places {}
 foreach round {1 2 3 4 5 6 7 8} {
@@ -475,99 +392,105 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
-# Row pieces under routed M1 and M2 wires are blocked while the new cells
-# are legalised. The router checks no held wire against a cell, so a new
-# cell under one would have that net routed again, and such rerouted nets
-# made most of the markers against held wires on the first patched top.
-set low_layers [list [$tech findLayer M1] [$tech findLayer M2]]
-set margin [[$tech findLayer M2] getSpacing]
-set xs {}
-set ys {}
-dict for {name place} $places {
-  lappend xs [lindex $place 0]
-  lappend ys [lindex $place 1]
-}
-set reach [expr {40 * [$block getDbUnitsPerMicron]}]
-set rx1 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
-set ry1 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
-set rx2 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
-set ry2 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
-set pieces {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
+# Row pieces under routed M1 and M2 wires are blocked while new cells are
+# legalised, every routed cell locked. The router checks no held wire
+# against a cell, so a new cell under one would have that net routed again,
+# and such rerouted nets made most of the markers against held wires on the
+# first patched top.
+proc legalise {cells} {
+  global block tech locations_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  foreach shape [wire_shapes [$net getWire]] {
-    set boxes {}
-    if {[llength $shape] == 3} {
-      lassign $shape via x y
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] in $low_layers} {
-          lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  set low_layers [list [$tech findLayer M1] [$tech findLayer M2]]
+  set margin [[$tech findLayer M2] getSpacing]
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+  set rx1 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+  set ry1 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+  set rx2 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+  set ry2 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_base [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+  set pieces {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      set boxes {}
+      if {[llength $shape] == 3} {
+        lassign $shape via x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] in $low_layers} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[lindex $shape 0] in $low_layers} {
+        lappend boxes [lrange $shape 1 4]
+      }
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x2 < $rx1 || $x1 > $rx2 || $y2 < $ry1 || $y1 > $ry2} {
+          continue
+        }
+        for {set row [expr {($y1 - $margin - $row_base) / $row_height}]} \
+            {$row <= ($y2 + $margin - $row_base) / $row_height} {incr row} {
+          dict lappend pieces $row [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
         }
       }
-    } elseif {[lindex $shape 0] in $low_layers} {
-      lappend boxes [lrange $shape 1 4]
     }
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {$x2 < $rx1 || $x1 > $rx2 || $y2 < $ry1 || $y1 > $ry2} {
-        continue
+  }
+  set blockages {}
+  dict for {row spans} $pieces {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$merged ne "" && $x1 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+      } else {
+        lappend merged $span
       }
-      for {set row [expr {($y1 - $margin - $row_base) / $row_height}]} \
-          {$row <= ($y2 + $margin - $row_base) / $row_height} {incr row} {
-        dict lappend pieces $row [list [expr {$x1 - $margin}] [expr {$x2 + $margin}]]
-      }
+    }
+    foreach span $merged {
+      lassign $span x1 x2
+      lappend blockages [odb::dbBlockage_create $block $x1 [expr {$row_base + $row * $row_height}] \
+        $x2 [expr {$row_base + ($row + 1) * $row_height}]]
     }
   }
-}
-set blockages {}
-dict for {row spans} $pieces {
-  set merged {}
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x1 x2
-    if {$merged ne "" && $x1 <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
-    } else {
-      lappend merged $span
+  utl::info FLW 971 "functional_eco: [llength $blockages] row pieces under M1 and M2 wires blocked for legalisation"
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations_before $name] && [dict get $locations_before $name] ne [$inst getLocation]} {
+      incr moved
     }
   }
-  foreach span $merged {
-    lassign $span x1 x2
-    lappend blockages [odb::dbBlockage_create $block $x1 [expr {$row_base + $row * $row_height}] \
-      $x2 [expr {$row_base + ($row + 1) * $row_height}]]
+  if {$moved} {
+    error "functional_eco: legalisation moved $moved routed cells"
   }
 }
-utl::info FLW 971 "functional_eco: [llength $blockages] row pieces under M1 and M2 wires blocked for legalisation"
-detailed_placement
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations_before $name] && [dict get $locations_before $name] ne [$inst getLocation]} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "functional_eco: legalisation moved $moved routed cells"
-}
+legalise $new_cells
 set far 0
 foreach inst $new_cells {
   lassign [dict get $places [$inst getName]] x y
@@ -716,22 +639,141 @@ dict for {chain names} $inserted {
   utl::info FLW 964 "functional_eco: chain $chain takes [llength $names] flops, [dict get $chain_length $chain] in all"
 }
 
-# nets to route again: new, with other pins, or with M1 or M2 wires over a
-# new cell, which the router would not check against it
+# timing of the patch
+# The copied cones come as synthesized, without the flow's repairs, and on
+# the first patched top ecc_count missed setup by 315 ps. They are repaired
+# on global-route parasitics of every net, since estimates from placement
+# made the routed scan paths miss hold by up to 12 ps and took 166 hold
+# buffers. Hold is left to sign-off: its repair here stopped on the global
+# router's congestion (GRT-0232), and extracted parasitics of the patched
+# top showed no hold miss. The resizer destroys the wires of every net on a cell it changes,
+# so the wires are detached while it runs. Marking the routed cells
+# dont_touch instead stops it (ODB-0370 on their pins when it buffers a net).
+set ::env(SIGNOFF_MODE) both
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+source $kit/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set detached {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    $wire detach
+    lappend detached [$net getName] $wire
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "functional_eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+
+# A routed cell that the resizer made larger keeps its place if the larger
+# cell overlaps no other routed cell there, and gets its own size back
+# otherwise, so that no routed cell moves.
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $locations_before [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / 5000}]} {$x <= [$box xMax] / 5000} {incr x} {
+    for {set y [expr {[$box yMin] / 5000}]} {$y <= [$box yMax] / 5000} {incr y} {
+      dict lappend boxes $x,$y $inst
+    }
+  }
+}
+set kept 0
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set clash [expr {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]}]
+  for {set x [expr {[$box xMin] / 5000}]} {!$clash && $x <= [$box xMax] / 5000} {incr x} {
+    for {set y [expr {[$box yMin] / 5000}]} {$y <= [$box yMax] / 5000} {incr y} {
+      if {![dict exists $boxes $x,$y]} {
+        continue
+      }
+      foreach other [dict get $boxes $x,$y] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+          set clash 1
+          break
+        }
+      }
+    }
+  }
+  if {$clash} {
+    replace_cell $name [dict get $masters_before $name]
+    incr restored
+  } else {
+    incr kept
+  }
+}
+utl::info FLW 974 "functional_eco: $kept routed cells resized in place, $restored given their size back"
+puts "functional_eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach {name wire} $detached {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
+  }
+}
+set new_cells [lmap inst [$block getInsts] {
+  if {[dict exists $locations_before [$inst getName]]} continue
+  set inst
+}]
+utl::info FLW 973 "functional_eco: [llength $new_cells] new cells after the repair"
+legalise $new_cells
+
+# nets to route again: new, with other pins, on a routed cell of another
+# size, or with M1 or M2 wires over a new or resized cell, which the router
+# would not check against it. A threshold-voltage swap keeps its cell's
+# layout, and so its wires.
+set vt_suffix {_ASAP7_75t_[A-Z]+$}
+set changed_cells $new_cells
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]
+      || [regsub $vt_suffix [dict get $masters_before $name] {}] eq [regsub $vt_suffix [[$inst getMaster] getName] {}]} {
+    continue
+  }
+  lappend changed_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 set low_layers [list [$tech findLayer M1] [$tech findLayer M2]]
 set margin [[$tech findLayer M1] getSpacing]
-foreach inst $new_cells {
+foreach inst $changed_cells {
   set box [$inst getBBox]
   add_area [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
-set touched {}
 set nearby 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   set name [$net getName]
+  if {[dict exists $touched $name]} {
+    continue
+  }
   if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
     dict set touched $name $net
     continue
@@ -787,74 +829,50 @@ global_connect
 pin_access
 
 # detailed routing of the open nets, every other wire held, by the routing
-# step above, then the check above. Markers left are mended by giving the nets
-# that they name back to the router with their wires, six times at most. On
-# the first patched top the release's own mends, which route those nets from
-# scratch, went from 60 markers to 30, 25 and 13 in three rounds of about 13
-# minutes, and a mend of this kind took 25 to 2 in 8 minutes.
+# step above. Markers that it leaves, and those against held wires that it
+# does not see, are mended after the timing ECO with every wire in place
+# (flow/eco/route_mend.tcl).
 set route_db [file rootname $::env(FUNCTIONAL_OUTPUT)]_open.odb
 write_db $route_db
 set ::env(FUNCTIONAL_ROUTE_DB) $route_db
 set ::env(FUNCTIONAL_OPEN_NETS) [file rootname $::env(FUNCTIONAL_OUTPUT)]_open.nets
-set ::env(FUNCTIONAL_REGULAR_NETS) [file rootname $::env(FUNCTIONAL_OUTPUT)]_regular.nets
 set ::env(FUNCTIONAL_ROUTED_NETS) [file rootname $::env(FUNCTIONAL_OUTPUT)]_routed.nets
-set ::env(FUNCTIONAL_MEND) 0
 set route_log $::env(FUNCTIONAL_DRC).log
 close [open $route_log w]
 set open_nets {}
-set regular_nets {}
 set attempts 0
-set mends 0
 while {1} {
   set sink [open $::env(FUNCTIONAL_OPEN_NETS) w]
   puts $sink [join $open_nets \n]
   close $sink
-  set sink [open $::env(FUNCTIONAL_REGULAR_NETS) w]
-  puts $sink [join $regular_nets \n]
-  close $sink
   set start [file size $route_log]
-  if {[catch {exec openroad -exit -no_init -threads [ord::thread_count] $eco_script |& tee -a $route_log >@ stdout 2>@ stderr} message]} {
-    set source [open $route_log]
-    seek $source $start
-    set output [read $source]
-    close $source
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin_name] || [incr attempts] > 5} {
-      error "functional_eco: routing failed: $message"
-    }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "functional_eco: no instance for $pin_name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend open_nets [$net getName]
-      }
-    }
-    utl::warn FLW 967 "functional_eco: no access to $pin_name, routing the nets of [$inst getName] again"
-    continue
-  }
-  set ::env(FUNCTIONAL_CHECK_DB) $::env(FUNCTIONAL_OUTPUT)
-  set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] $eco_script |& tee -a $route_log >@ stdout 2>@ stderr} message]
-  unset ::env(FUNCTIONAL_CHECK_DB)
-  if {$failed} {
-    error "functional_eco: check of the routed nets failed: $message"
-  }
-  set source [open $::env(FUNCTIONAL_DRC)]
-  set report [read $source]
-  close $source
-  if {![regexp {violation type} $report] || $mends == 6} {
+  if {![catch {exec openroad -exit -no_init -threads [ord::thread_count] $eco_script |& tee -a $route_log >@ stdout 2>@ stderr} message]} {
     break
   }
-  set open_nets {}
-  set regular_nets [lsort -unique [lmap {-> name} [regexp -all -inline {net:(\S+)} $report] {set name}]]
-  set ::env(FUNCTIONAL_MEND) 1
-  incr mends
-  utl::warn FLW 968 "functional_eco: [regexp -all {violation type} $report] markers left, mending [llength $regular_nets] nets"
-  file copy -force $::env(FUNCTIONAL_OUTPUT) $route_db
+  set source [open $route_log]
+  seek $source $start
+  set output [read $source]
+  close $source
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin_name] || [incr attempts] > 5} {
+    error "functional_eco: routing failed: $message"
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "functional_eco: no instance for $pin_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend open_nets [$net getName]
+    }
+  }
+  utl::warn FLW 967 "functional_eco: no access to $pin_name, routing the nets of [$inst getName] again"
 }
-file delete $route_db $::env(FUNCTIONAL_OPEN_NETS) $::env(FUNCTIONAL_REGULAR_NETS) $::env(FUNCTIONAL_ROUTED_NETS)
-utl::info FLW 969 "functional_eco: [regexp -all {violation type} $report] markers left after $mends mends"
+file delete $route_db $::env(FUNCTIONAL_OPEN_NETS)
+set source [open $::env(FUNCTIONAL_DRC)]
+set markers [regexp -all {violation type} [read $source]]
+close $source
+utl::info FLW 969 "functional_eco: the router left $markers markers"
 
 set sink [open $::env(FUNCTIONAL_CELLS) w]
 puts $sink "added [join [lmap inst $new_cells {$inst getName}] { }]"
