@@ -62,24 +62,42 @@ reruns when the content of its inputs changes.
    it connects to, and is legalised with every routed cell locked. Row pieces
    under routed M1 and M2 wires are blocked meanwhile, because the router
    checks no held wire against a cell.
-6. Clock and scan. Each new flop hangs on the nearest leaf buffer of its clock,
-   and is inserted in the top scan chain of its clock whose flop is nearest,
-   ahead of that flop. No chain exceeds 600 flops.
-7. Timing. The copied cones come as synthesized, and on the first patched
-   top ``ecc_count`` missed setup by 315 ps. After the patch is globally
-   routed, setup is repaired on global-route parasitics of every net at a
-   margin of 0. A routed cell that the resizer makes larger keeps its place
-   if it overlaps no other routed cell there, and gets its own size back
-   otherwise, so that no routed cell moves. Hold is not repaired here (see
-   the run record), and is left to sign-off.
+6. Clock and scan. Each new flop hangs on the nearest leaf buffer of its clock
+   that has taken fewer than four new flops, and is inserted in the top scan
+   chain of its clock whose flop is nearest, ahead of that flop. No chain
+   exceeds 600 flops. Without the bound, one leaf took 12 new flops, and
+   their clock pins reached 63.5 ps of slew at TT (limit 60).
+7. Timing. The copied cones come as synthesized, and their loads hang on
+   routed nets. Every net gets placement estimates (the held wires are
+   detached meanwhile), then the resizer repairs slew and capacitance and
+   then setup at a margin of 25 ps (``ECO_SETUP_MARGIN``). A routed cell
+   that the resizer makes larger keeps its place if it overlaps no other
+   routed cell there, and gets its own size back otherwise, so that no
+   routed cell moves. Hold is not repaired here: the estimates miss the
+   routed clock tree's wires and read up to -41 ps at FF on the release's
+   own top, whose extracted hold is met. The estimates are not close enough
+   to finish the repair (next steps and run record ECO ECC count 2).
 8. Routing. Only new nets, nets whose pins changed and the nets of resized
    routed cells are routed, every other wire held as special wiring, as in
    the release's ECO script.
 9. The top's ECO stage of the release (``top-eco``) runs on the ECO's folder
    with ``TOP_ECO=0``, which extracts and reports the patched database and
    passes it through. Its own repair would route about 350 nets again and
-   check them one at a time, about 12 s a net.
-10. Mend (``flow/eco/route_mend.tcl``). The router passes once over the whole
+   check them one at a time, about 12 s a net, and legalisation there may
+   move resized routed cells.
+10. Timing rounds (``ECO_ROUNDS``, three). The ECO script runs again with an
+    empty patch on the routed patch: it reads an extraction of it (the top's
+    ECO stage's for the first round, a new one for each later round) over
+    placement estimates, so that a net that the resizer changes is estimated
+    and every other net keeps its extracted parasitics. It repairs slew,
+    capacitance and setup at a margin of 14 ps (``ECO_ROUND_MARGIN``), the
+    release's worst slack at sign-off being 13.7 ps. Each scan input whose
+    hold slack at the worst corner is under 1 ps (``ECO_HOLD_MARGIN``; this
+    view read the release's top 1.6 ps below sign-off) gets one ``BUFx2``
+    ahead of it for each 12 ps missing. The round keeps every cell of the
+    patched database in place as in step 7, and routes the changed nets with
+    every other wire held.
+11. Mend (``flow/eco/route_mend.tcl``). The router passes once over the whole
     top with every wire in place and as an ordinary net, which keeps every
     wire and finds the markers, and then routes again only the nets that a
     marker names until none is left. In the ECO's own routing session the
@@ -89,7 +107,7 @@ reruns when the content of its inputs changes.
     were the double spacing of clock nets against rails and signals at or
     above the layers' minimum spacing. The pass over the whole top takes
     about 30 minutes at 8 threads.
-11. Fill, extraction and GDS. The top's own stage of the release
+12. Fill, extraction and GDS. The top's own stage of the release
     (``top-final``) runs on the ECO's folder.
 
 Results are in ``build/eco_ecc_count``. ``signoff/fsed_top_ecc_count.toml``

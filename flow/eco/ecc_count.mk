@@ -54,11 +54,22 @@ eco-ecc-count-synth: $(ECO_STAMPS)/synth.done
 ECO_START := $(TOP_RESULTS)/5_2_route.odb
 ECO_CONES := $(ECO_DIR)/cones
 ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
+# setup margin of the patch's repair on placement estimates, in ps: on the
+# second patched top the estimates read 28 ps better than extraction on the
+# patch's worst path (chapter Release 1.1 ECO, section Method)
+ECO_SETUP_MARGIN := 25
+# setup margin of the timing round on the routed and extracted patch, in
+# ps: the release's worst path had 13.7 ps at sign-off, and the round keeps
+# the patch's paths above it
+ECO_ROUND_MARGIN := 14
+# hold margin of the scan links in the timing rounds, in ps: this view read
+# the release's top 1.6 ps below sign-off (0.9 for 2.5)
+ECO_HOLD_MARGIN := 1
 
 $(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
 	  flow/eco/cone_patch.py flow/eco/instances.tcl scripts/scan_shift.py flow/eco/functional_eco.tcl \
-	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE)
+	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_SETUP_MARGIN)
 
 # New cells are placed with every routed cell locked, the new flops join the
 # nearest leaf of their clock and the nearest chain, and only nets whose pins
@@ -75,11 +86,12 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
 	FUNCTIONAL_PATCH=$(ECO_CONES)/patch.tcl FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_drt.odb \
 	FUNCTIONAL_DRC=$(ECO_REPORTS)/functional_drc.rpt \
 	FUNCTIONAL_CELLS=$(ECO_REPORTS)/functional_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
+	FUNCTIONAL_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
 	FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	  $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/functional_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/functional_eco.log; exit 1; }
-	@grep -E 'FLW-09(6[0-9])' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
+	@grep -E 'FLW-09(6[0-9]|7[0-9])' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
 	touch $@
 
 eco-ecc-count-patch: $(ECO_STAMPS)/patch.done
@@ -95,14 +107,51 @@ $(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	touch $@
 
+# Timing rounds on the routed patch: the same script with an empty patch
+# reads an extraction of the routed patch, repairs slew, capacitance and
+# setup with every cell of the patched database kept in place, and routes
+# the changed nets with every other wire held. Placement estimates read the
+# patch's paths up to 59 ps better than extraction on the third patched top,
+# so the first repair alone leaves setup misses. A round's own changes are
+# estimated, and each later round starts from a new extraction: after two,
+# the fifth patched top missed setup by 1.9 ps where the second round had
+# read +14.7. The first round reads the extraction of the top's ECO stage. The stage rewrites that
+# stage's database, so it also reruns when that stage has run again.
+ECO_ROUNDS := 3
+$(ECO_STAMPS)/timing.in: FORCE $(ECO_STAMPS)/eco.done
+	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/functional_eco.tcl flow/fsed_lane/extract.tcl \
+	  -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_ROUND_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
+
+$(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
+	: > $(ECO_CONES)/no_patch.tcl
+	cp $(ECO_RESULTS)/5_4_eco.spef $(ECO_RESULTS)/5_5_timing_1.spef
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round -gt 1 ]; then \
+	    KIT_DIR=$(KIT_DIR) EXTRACT_DB=$(ECO_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef \
+	      $(ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(ECO_LOGS)/5_5_timing_$${round}_extract.log 2>&1 \
+	      || { tail -20 $(ECO_LOGS)/5_5_timing_$${round}_extract.log; exit 1; }; \
+	  fi; \
+	  KIT_DIR=$(KIT_DIR) FUNCTIONAL_PREFIX=eco_$(ECO_NAME)_timing$$round FUNCTIONAL_INPUT=$(ECO_RESULTS)/5_2_route.odb \
+	  FUNCTIONAL_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef FUNCTIONAL_PATCH=$(ECO_CONES)/no_patch.tcl \
+	  FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_timing.odb FUNCTIONAL_DRC=$(ECO_REPORTS)/5_5_timing_$${round}_drc.rpt \
+	  FUNCTIONAL_CELLS=$(ECO_REPORTS)/5_5_timing_$${round}_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
+	  FUNCTIONAL_SETUP_MARGIN=$(ECO_ROUND_MARGIN) FUNCTIONAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
+	  FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
+	    $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/5_5_timing_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/5_5_timing_$$round.log; exit 1; }; \
+	  grep -E 'FLW-09(6[5-9]|7[0-9])|^worst slack' $(ECO_LOGS)/5_5_timing_$$round.log; \
+	  mv $(ECO_RESULTS)/5_2_timing.odb $(ECO_RESULTS)/5_2_route.odb || exit 1; \
+	done
+	touch $@
+
 # The router then passes once over the whole top with every wire in place
 # and mends what it finds, since the held-wire sessions leave markers that
-# only this view shows. It rewrites the database of the top's ECO stage, so
-# it also reruns when that stage has run again.
-$(ECO_STAMPS)/mend.in: FORCE $(ECO_STAMPS)/eco.done
-	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/route_mend.tcl -- $(TOP_THREADS)
+# only this view shows.
+$(ECO_STAMPS)/mend.in: FORCE $(ECO_STAMPS)/timing.done
+	@$(STAMP) $@ $(ECO_STAMPS)/timing.in flow/eco/route_mend.tcl -- $(TOP_THREADS)
 
-$(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/eco.done
+$(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/timing.done
 	MEND_INPUT=$(ECO_RESULTS)/5_2_route.odb MEND_OUTPUT=$(ECO_RESULTS)/5_2_mend.odb KIT_DIR=$(KIT_DIR) \
 	MEND_DRC=$(ECO_REPORTS)/5_5_mend_drc.rpt MEND_NETS=$(ECO_REPORTS)/5_5_mend_nets.txt \
 	  $(ECO_OPENROAD) flow/eco/route_mend.tcl > $(ECO_LOGS)/5_5_mend.log 2>&1 \
@@ -113,6 +162,7 @@ $(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/eco.done
 
 eco-ecc-count-route: $(ECO_STAMPS)/patched.done
 	$(ECO_TOP_MAKE) $(ECO_STAMPS)/eco.done
+	$(MAKE) --no-print-directory $(ECO_STAMPS)/timing.done
 	$(MAKE) --no-print-directory $(ECO_STAMPS)/mend.done
 	$(ECO_TOP_MAKE) $(ECO_STAMPS)/final.done
 

@@ -400,6 +400,9 @@ foreach inst $new_cells {
 # first patched top.
 proc legalise {cells} {
   global block tech locations_before
+  if {$cells eq ""} {
+    return
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -589,12 +592,21 @@ foreach bterm [$block getBTerms] {
 
 set max_length 600
 set inserted {}
+# A leaf takes at most four new flops. Left free, the nearest leaf of the
+# register file's flops took 12 on the third patched top, and their clock
+# pins reached 63.5 ps of slew at TT, over the limit of 60, where the
+# release's worst was 29.6.
+set max_new_sinks 4
+set new_sinks {}
 foreach item $added_flops {
   lassign $item flop clock
   lassign [centre $flop] x y
   set best ""
   foreach {name leaf} [dict get $leaves $clock] {
     lassign $leaf net lx ly
+    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= $max_new_sinks} {
+      continue
+    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -605,6 +617,7 @@ foreach item $added_flops {
     error "functional_eco: no leaf of clock $clock"
   }
   [$flop findITerm CLK] connect $best
+  dict incr new_sinks [$best getName]
 
   set next ""
   foreach entry $routed_flops {
@@ -640,15 +653,24 @@ dict for {chain names} $inserted {
 }
 
 # timing of the patch
-# The copied cones come as synthesized, without the flow's repairs, and on
-# the first patched top ecc_count missed setup by 315 ps. They are repaired
-# on global-route parasitics of every net, since estimates from placement
-# made the routed scan paths miss hold by up to 12 ps and took 166 hold
-# buffers. Hold is left to sign-off: its repair here stopped on the global
-# router's congestion (GRT-0232), and extracted parasitics of the patched
-# top showed no hold miss. The resizer destroys the wires of every net on a cell it changes,
-# so the wires are detached while it runs. Marking the routed cells
-# dont_touch instead stops it (ODB-0370 on their pins when it buffers a net).
+# The copied cones come as synthesized, without the flow's repairs, and
+# their loads hang on routed nets: on the second patched top
+# u_scoreboard.release_ptr[0] drove 26.3 fF in place of 4.6, its output slew
+# was 338 ps, and the release's worst path (to u_dispatch.bc_sel[0]) missed
+# setup by 168 ps after extraction, with 148 pins over their slew limit.
+# That top had been repaired on global-route parasitics, which the
+# incremental router gives only to the nets that it routes, so every held
+# net counted as wireless. Placement estimates of every net are used
+# instead. On that routed top they read -140.7 ps where extraction read
+# -168.3 on the patch's paths, and -14.3 where it read +13.7 on the
+# release's own, so setup is repaired with a margin (FUNCTIONAL_SETUP_MARGIN)
+# after the slew and capacitance repair. Hold is not repaired here: the
+# estimates miss the routed clock tree's wires and read up to -41 ps at FF
+# on the release's own top, whose extracted hold is met; the scan links get
+# their hold buffers in the timing rounds below. The resizer destroys the wires of every
+# net on a cell it changes, so the wires are detached while it runs. Marking
+# the routed cells dont_touch instead stops it (ODB-0370 on their pins when
+# it buffers a net).
 set ::env(SIGNOFF_MODE) both
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
@@ -664,12 +686,60 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-estimate_parasitics -global_routing
+# A timing round on the routed patch reads the extraction over the
+# estimates, one read for each corner: every net then has its extracted
+# parasitics, and a net that the resizer changes gets a placement estimate
+# again. Without the estimates first, a changed net had none, and the first
+# round read +8.9 ps where extraction after its route read -10.8.
+estimate_parasitics -placement
+if {[info exists ::env(FUNCTIONAL_SPEF)]} {
+  read_spef -corner slow $::env(FUNCTIONAL_SPEF)
+  read_spef -corner fast $::env(FUNCTIONAL_SPEF)
+}
 global_route -start_incremental
 puts "functional_eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+report_check_types -max_slew -max_capacitance -violators -digits 1
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(FUNCTIONAL_SETUP_MARGIN) -skip_buffer_removal -verbose
+
+# Hold of the scan links, in a timing round only, where the parasitics are
+# extracted: each SI pin under the margin at the worst corner gets hold
+# buffers (BUFx2, about 12 ps at FF each) ahead of it. The first patched top
+# missed hold by 1.1 ps on a new link (u_dispatch.lane_set[3]/SI), and a
+# hold buffer on each of the 50 new links in the fourth try took cells that
+# the timing repair needed. Functional paths of the patch met hold on every
+# try, and the resizer's own hold repair stopped on the global router's
+# congestion (GRT-0232) in the first.
+if {[info exists ::env(FUNCTIONAL_SPEF)]} {
+  set hold_master [$db findMaster BUFx2_ASAP7_75t_R]
+  set hold_step 12.0
+  set hold_count 0
+  set hold_pins 0
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $::env(FUNCTIONAL_HOLD_MARGIN)} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set flop [$iterm getInst]
+    set buffers [expr {int(ceil(($::env(FUNCTIONAL_HOLD_MARGIN) - $slack) / $hold_step))}]
+    utl::info FLW 975 "functional_eco: [get_full_name $pin] hold [format %.1f $slack] ps, $buffers hold buffers"
+    incr hold_pins
+    for {set i 0} {$i < $buffers} {incr i} {
+      set buffer [odb::dbInst_create $block $hold_master "${prefix}_hold_[incr hold_count]"]
+      set link_net [odb::dbNet_create $block "${prefix}_hold_net_$hold_count"]
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $link_net
+      $buffer setLocation {*}[centre $flop]
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $link_net
+    }
+  }
+  utl::info FLW 976 "functional_eco: $hold_count hold buffers on $hold_pins scan inputs"
+}
 
 # A routed cell that the resizer made larger keeps its place if the larger
 # cell overlaps no other routed cell there, and gets its own size back
