@@ -146,22 +146,27 @@ Schedule
 --------
 
 ``make signoff`` builds release 1.1 from a clean checkout. The stage times of
-the release 1.0 run (run record Make signoff 2, at 8 flow threads) and of the
-ECO's runs (run record ECO ECC count 1) give its plan:
+the build of run record ECO ECC count 2 (8 flow threads, from an empty build
+folder, on the machine of that record) give its plan:
 
 ========================  =========  =============================================================
 Step                      Time       Beside it
 ========================  =========  =============================================================
-lane to its views         1 h 42     nothing that needs a layout
-top to routed database    1 h 59     the lane's sign-off (6 jobs), then the lane's own checks
-                                     (4 threads)
-ECO                       about      the top's fill, extraction and GDS (9 min), then the 1.0
-                          1 h 15     top's sign-off (6 jobs, about 1 h 05)
-ECO'd top's sign-off      1 h 01     the ECO'd top's own checks, then the hand-off of 1.1
+lane to its views         40 min     nothing that needs a layout
+top to routed database    47 min     the lane's sign-off (6 jobs, 10 min), then the lane's own
+                                     checks (1 min)
+ECO                       35 min     the top's fill, extraction and GDS (5 min), then the 1.0
+                                     top's sign-off (6 jobs, 34 min)
+ECO'd top's sign-off      31 min     the ECO'd top's own checks, then the hand-off of 1.1
                                      (4 threads)
 ========================  =========  =============================================================
 
-The steps in the first column run one after the other, which comes to about
-6 hours, over the aim of about 5.5 hours. The ECO's route is the long step,
-mostly in the router's first passes over about 1,000 nets with every other
-net held. ``make signoff-1.0-top`` runs the 1.0 top's sign-off alone.
+The steps in the first column run one after the other, about 2 h 35 min, and
+the hand-off after the ECO'd top's sign-off adds up to about 15 minutes, within
+the aim of about 5.5 hours; the 1.0 top's sign-off fits beside the ECO, so it
+stays in ``make signoff``. The ECO's steps at 8 threads: synthesis 0.5 min,
+patch and first route 12 min, the top's ECO stage 0.6 min, three timing
+rounds 7.7 min, mend 9.5 min, fill, extraction and GDS 4 min. On the slower
+machine of run record Make signoff 2 the lane took 1 h 42 and the top 1 h 59;
+with the rest slower in the same proportion the run would take about 6 hours
+there. ``make signoff-1.0-top`` runs the 1.0 top's sign-off alone.

@@ -54,6 +54,12 @@ eco_ecc_count_1     release 1.1 ECO,   n/a         n/a          n/a       n/a   
                     routed, stopped                                                                             and M2 wires blocked for new cells;
                     after 3 mends                                                                               markers against held wires mended with
                                                                                                                 the nets' wires kept, too slowly so far
+eco_ecc_count_2     release 1.1 ECO,   +2.1        0            +1.4      n/a         0, pass    25,822         repair on placement estimates, then
+                    GDS, sign-off                                                                               three timing rounds on the extraction
+                    PASS (recorded)                                                                             (global-route parasitics left held nets
+                                                                                                                wireless: -168 ps); four new flops a
+                                                                                                                leaf (clock-pin slew); hold buffers
+                                                                                                                only where the extraction asks
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

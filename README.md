@@ -32,43 +32,47 @@ the two passing runs were started by hand on the same build. Figures below come 
 `runs/make_signoff_2.rst` (commit 75fa1d0) unless another run is named;
 `runs/signoff.csv` holds them.
 
-**Release 1.1 (`ECC_COUNT`) is not signed off.** Its specification, RTL and
-bench patches, ECO flow and sign-off configuration are in (chapter Release 1.1
-ECO). The patched bench passes every run on the patched RTL (bench 15 of 15
-items, 4.775 cycles a line, latency 42, mutants 29 of 30, in the ECO
-configuration's function checks), and its new checks fail on the unpatched
-RTL as they should. `make eco-ecc-count` patches the routed top of release
-1.0 (703 gates and 50 flops added, 109 gates removed, 1,020 nets routed), but
-its route still leaves corner-spacing markers against held wires: 60, then
-9, 6 and 4 after three mend rounds, when the run was stopped
-(`runs/eco_ecc_count_1.rst`, commit 19aedae). The timing ECO, fill and GDS
-of the ECO'd top, its sign-off, a recorded run of its configuration and the
-release run have therefore not been run. `make signoff`
-now builds release 1.1; `make signoff-1.0-top` signs off the 1.0 top alone.
+**Release 1.1 (`ECC_COUNT`) is not released yet: its ECO'd top has SIGNOFF
+PASS in a recorded run, and the release run is still to come.** Its
+specification, RTL and bench patches, ECO flow and sign-off configuration are
+in (chapter Release 1.1 ECO). On a build from an empty build folder at the
+pinned thread counts, `make eco-ecc-count` of commit 8f189cf patched the
+routed top of release 1.0 (703 gates and 50 flops added, 109 gates removed),
+repaired it on placement estimates and in three timing rounds on its
+extraction, and routed only changed nets with every other wire held
+(`runs/eco_ecc_count_2.rst`). `signoff run signoff/fsed_top_ecc_count.toml
+--record` on it gave SIGNOFF PASS (30 passed; `[frozen]` 7 of 7 with 830
+cells added, 109 removed, none moved and 1,315 nets routed again, against
+goals of 880, 153, 0 and 1,720), and its own checks and hand-off views
+passed. On the same build the lane and the 1.0 top gave SIGNOFF PASS with
+release 1.0's figures to the last digit. What is still open for 1.1 is the
+release run: one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout (planned at about 2 h 50 min, chapter Release 1.1 ECO, section
+Schedule). `make signoff-1.0-top` signs off the 1.0 top alone.
 
-| Target (specification) | Limit | Lane | Top | Run |
-|---|---|---|---|---|
-| Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | `signoff run`, bench |
-| Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | `runs/make_signoff_2.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | `runs/make_signoff_2.rst` |
-| Slew and capacitance | Liberty limits | met | met | `runs/make_signoff_2.rst` |
-| Port buffers | a buffer at each port | met | met | `runs/make_signoff_2.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | `runs/make_signoff_2.rst` |
-| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | `runs/make_signoff_2.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | `runs/make_signoff_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | `runs/make_signoff_2.rst` |
-| Power (workload) | reported | 38.3 mW | 317.4 mW | `runs/make_signoff_2.rst` |
-| Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | `signoff run` |
-| Clock-domain crossings, structure | listed and synchronized | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | `runs/make_signoff_2.rst` |
-| Lane starting utilization | 56% | 56.00% | | `make lane-checks` |
-| SLVT share | at most 25% | 14.0% | 0% | `make top-targets` in `runs/make_signoff_2.rst` |
-| Scan chains | at most 600 flops | 451 longest | 451 longest | `make top-targets` in `runs/make_signoff_2.rst` |
-| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | `make scan-shift` in `runs/make_signoff_2.rst` |
-| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | `make four-state` in `runs/make_signoff_2.rst` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | `make flat-timing` in `runs/make_signoff_2.rst` |
-| Withdrawn macro | none in any netlist or GDS | none | none | `make withdrawn` in `runs/make_signoff_2.rst` |
+| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/eco_ecc_count_2.rst`) | Run (release 1.0) |
+|---|---|---|---|---|---|
+| Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
+| Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | 42 (bench on the patched RTL) | `signoff run`, bench |
+| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | +2.1 ps (new logic, `ecc_count`; the release's worst path +20.1 ps) | `runs/make_signoff_2.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | +1.4 ps (FF, a new scan link; the release's worst path +9.4 ps) | `runs/make_signoff_2.rst` |
+| Slew and capacitance | Liberty limits | met | met | met | `runs/make_signoff_2.rst` |
+| Port buffers | a buffer at each port | met | met | met | `runs/make_signoff_2.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 54.8 ps | `runs/make_signoff_2.rst` |
+| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.2 ps at SS, 47.4 ps at FF | `runs/make_signoff_2.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% | `runs/make_signoff_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on signoff's draw) | `runs/make_signoff_2.rst` |
+| Power (workload) | reported | 38.3 mW | 317.4 mW | 317.5 mW | `runs/make_signoff_2.rst` |
+| Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
+| Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,822 after routing, as `make top-targets` counts them (19,104 synthesized) | `runs/make_signoff_2.rst` |
+| Lane starting utilization | 56% | 56.00% | | | `make lane-checks` |
+| SLVT share | at most 25% | 14.0% | 0% | 0% | `make top-targets` in `runs/make_signoff_2.rst` |
+| Scan chains | at most 600 flops | 451 longest | 451 longest | 451 longest | `make top-targets` in `runs/make_signoff_2.rst` |
+| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | 72 chains pass | `make scan-shift` in `runs/make_signoff_2.rst` |
+| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | pass (patched RTL and netlist) | `make four-state` in `runs/make_signoff_2.rst` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | pass | `make flat-timing` in `runs/make_signoff_2.rst` |
+| Withdrawn macro | none in any netlist or GDS | none | none | none | `make withdrawn` in `runs/make_signoff_2.rst` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
 (9,457.3 um2), the top 425.142 by 267.03 um (113,525.7 um2). The runs table
@@ -76,33 +80,36 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Release 1.1 is not signed off. Next: a whole `signoff run
-  signoff/fsed_top_ecc_count.toml --record` on the ECO built at the
-  release's pinned threads, the `[frozen]` exceptions (the removed gates and
-  the added flops by name), then the release run of `make signoff`.
-- The release run is planned at about 6 hours, over the aim of about 5.5,
-  because the ECO's route takes about an hour (chapter Release 1.1 ECO,
-  section Schedule).
-- The ECO's routed nets leave corner-spacing markers against held wires,
-  which the router does not check; the flow mends them in rounds of about 12
-  minutes, too slowly so far (64, 9, 6, 4 in the first full run), so
-  `make eco-ecc-count` does not finish clean yet.
-- Port skew passes by 2 ps (48.0 ps of 50 at FF) on release 1.0. The north
-  margin's branches reach it on one unbuffered wire of about 100 um over the
-  north lanes, and every other branch and lane clock pin has one more buffer
-  stage to meet it. The ECO's skew is not yet measured.
+- Release 1.1 has not had its release run: `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
+  planned at about 2 h 50 min on this machine's speed (chapter Release 1.1
+  ECO, section Schedule), with the 1.0 top's sign-off beside the ECO.
+- The ECO lowers the top's worst slacks, on its own new paths: setup +2.1 ps
+  on `ecc_count` (the release's +13.7 ps path now reads +20.1) and hold
+  +1.4 ps at FF on a new scan link (the release's +2.5 ps link now reads
+  +9.4). The timing rounds' margins (14 ps of setup and 1 ps of hold in their
+  own view, which reads about 16 ps of setup above the next extraction) set
+  them; larger margins were not tried.
+- The ECO's clock-pin slew is 54.8 ps at TT (release 1.0: 29.6), where leaves
+  took up to four new flops; the limit is 60.
+- Port skew passes by 2.6 ps (47.4 ps of 50 at FF) on release 1.1, and by
+  2 ps (48.0) on release 1.0. The north margin's branches reach it on one
+  unbuffered wire of about 100 um over the north lanes, and every other
+  branch and lane clock pin has one more buffer stage to meet it.
 - `make signoff` passes `SIGNOFF_FLAGS` to every sign-off run; with
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
-- The top's DRC deck runs on signoff's draw of windows (233 of 1,161); other
-  draws (`--seed`) have not been run on either release.
+- The top's DRC deck runs on signoff's draw of windows (233 of 1,161).
+  Seeds 7 and 11 ran on the ECO'd top (run record ECO ECC count 2); no other
+  draw has run on release 1.0 here.
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
   outside `st_done` and the bit reader's idle shift (seed 7), argued, the
-  first visible only to a bench of the lane alone; and the lane's ingress
-  `line0[53]` (seed 13), which needs lines of 7 or 8 bytes that the vectors
-  do not have, with no test yet.
+  first visible only to a bench of the lane alone. The lane's ingress
+  `line0[53]` (seed 13) is caught since commit b038c61 by the run `short`
+  (lines of 5 to 10 bytes). That run is not in release 1.1's bench, since
+  signoff allows twelve runs and 1.1 already has twelve.
 - The four-state check of the top simulates `fsed_dispatch` and
   `fsed_output` as Yosys elaborates them, since Icarus does not parse their
   RTL.
@@ -139,14 +146,16 @@ floorplan and scan target checks, and `signoff run --early` on the placed lane
 and on the top's synthesized netlist. A clean run takes about 20 minutes.
 
 Weaknesses known from the tests are the mutant survivors listed above. The
-bench's eleven runs simulate 325 us, about 31 to 37 s on a loaded machine,
-and the whole bench check 225 to 340 s, over the 40 s aimed at (chapter
-Verification). Other targets:
+bench's twelve runs simulate about 336 us, about 32 to 38 s on a loaded
+machine, and the whole bench check 225 to 340 s, over the 40 s aimed at
+(chapter Verification); most of a bench check is the C++ compile of the
+design and bench (about 135 s for the lane and 168 s for the top, at a load
+of about 9). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make signoff` | release 1.1: both levels from RTL to GDS, the ECO on the top's routed database, `signoff run` on the lane, the 1.0 top and the ECO'd top (`SIGNOFF_FLAGS=--release` for a release), the own checks of the lane and of the ECO'd top, and the hand-off of 1.1; logs in `build/logs` (schedule in the chapter Release 1.1 ECO) |
-| `make eco-ecc-count` | the ECO of release 1.1 on the routed top: patched sources, synthesis, cone patch, placement, clock and scan, route of the changed nets, then the top's own timing ECO, fill and GDS, in `build/eco_ecc_count` |
+| `make eco-ecc-count` | the ECO of release 1.1 on the routed top: patched sources, synthesis, cone patch, placement, clock and scan, repair on estimates, route of the changed nets, the top's ECO stage as extraction and report only, three timing rounds on the extraction, a mend pass over the whole top, fill and GDS, in `build/eco_ecc_count` |
 | `make eco-ecc-count-checks`, `eco-ecc-count-handoff` | the own checks of the ECO'd top (targets, scan shift, four-state reset, flat timing), and the hand-off views of 1.1 |
 | `make signoff-1.0-top`, `bench-eco` | `signoff run` on the 1.0 top alone; the bench of release 1.1 on the patched RTL |
 | `make handoff` | the hand-off views of release 1.0 in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session; the top's in `func` and `shift`), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, abstract, view, SDC read-back and withdrawn-macro checks and a manifest |
