@@ -157,14 +157,13 @@ top to routed database    47 min     the lane's sign-off (6 jobs, 10 min), then 
                                      checks (1 min)
 ECO                       35 min     the top's fill, extraction and GDS (5 min), then the 1.0
                                      top's sign-off (6 jobs, 34 min)
-ECO'd top's sign-off      31 min     the ECO'd top's own checks, then the hand-off of 1.1
-                                     (4 threads)
+ECO'd top's sign-off      31 min     the ECO'd top's own checks (15 min), then the hand-off of
+                                     1.1 (4 threads, 13 min)
 ========================  =========  =============================================================
 
-The steps in the first column run one after the other, about 2 h 35 min, and
-the hand-off after the ECO'd top's sign-off adds up to about 15 minutes, within
-the aim of about 5.5 hours; the 1.0 top's sign-off fits beside the ECO, so it
-stays in ``make signoff``. The ECO's steps at 8 threads: synthesis 0.5 min,
+The steps in the first column run one after the other, about 2 h 35 min,
+within the aim of about 5.5 hours; the 1.0 top's sign-off fits beside the
+ECO, so it stays in ``make signoff``. The ECO's steps at 8 threads: synthesis 0.5 min,
 patch and first route 12 min, the top's ECO stage 0.6 min, three timing
 rounds 7.7 min, mend 9.5 min, fill, extraction and GDS 4 min. On the slower
 machine of run record Make signoff 2 the lane took 1 h 42 and the top 1 h 59;

@@ -146,9 +146,11 @@ Sign-off of the fifth try
 antenna (no rules in the kit), rebuilt and faults not applicable; its 17
 figures are the configuration's rows of ``runs/signoff.csv``. Beside it,
 ``make own-checks OWN_CHECKS='withdrawn top-bumps eco-ecc-count-checks'``
-passed (top targets, 72 scan chains of 82 to 451 flops shifted, four-state
-reset on the patched RTL and netlist, flat timing), and
-``make eco-ecc-count-handoff`` wrote the hand-off views of 1.1.
+passed in 15 minutes (top targets, 72 scan chains of 82 to 451 flops
+shifted, four-state reset on the patched RTL and netlist, flat timing), and
+``make eco-ecc-count-handoff HANDOFF_THREADS=4`` then wrote the hand-off views
+of 1.1 in 13 minutes (21 files, merge, abstract, view and SDC read-back
+checks passed).
 
 ==========================  ==========================  ==========================
 Figure (sign-off)           release 1.0 (``fsed_top``)  release 1.1 (this run)
@@ -183,6 +185,15 @@ above the next extraction, so its setup margin of 14 ps leaves about +2, and
 its hold margin of 1 ps in its own view gave +1.4 at sign-off. Larger margins
 would lift both at the cost of changes to release paths between 14 ps and the
 new margin; they were not tried.
+
+Other draws of the DRC deck
+---------------------------
+
+``signoff run signoff/fsed_top_ecc_count.toml --only drc --seed N`` with
+seeds 7 and 11, each into its own ``--out`` (5 jobs each, side by side, 30 and
+32 minutes), passed on the same build: 233 of the die's 1,161 windows each,
+no marker in a judged rule (338,287 and 343,383 markers in the 17 and 18 rules
+that stock blocks break too, which signoff does not judge).
 
 ``eco_ecc_count_2.png`` shows the die, the eight lanes, the 830 added cells
 (red) and the 109 removed ones (green, at their places in release 1.0). It

@@ -47,7 +47,7 @@ goals of 880, 153, 0 and 1,720), and its own checks and hand-off views
 passed. On the same build the lane and the 1.0 top gave SIGNOFF PASS with
 release 1.0's figures to the last digit. What is still open for 1.1 is the
 release run: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout (planned at about 2 h 50 min, chapter Release 1.1 ECO, section
+checkout (planned at about 2 h 35 min, chapter Release 1.1 ECO, section
 Schedule). `make signoff-1.0-top` signs off the 1.0 top alone.
 
 | Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/eco_ecc_count_2.rst`) | Run (release 1.0) |
@@ -61,7 +61,7 @@ Schedule). `make signoff-1.0-top` signs off the 1.0 top alone.
 | Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 54.8 ps | `runs/make_signoff_2.rst` |
 | Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.2 ps at SS, 47.4 ps at FF | `runs/make_signoff_2.rst` |
 | Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% | `runs/make_signoff_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on signoff's draw) | `runs/make_signoff_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on the default draw and seeds 7 and 11) | `runs/make_signoff_2.rst` |
 | Power (workload) | reported | 38.3 mW | 317.4 mW | 317.5 mW | `runs/make_signoff_2.rst` |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
@@ -82,7 +82,7 @@ is `runs/runs.rst`.
 
 - Release 1.1 has not had its release run: `make signoff
   SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
-  planned at about 2 h 50 min on this machine's speed (chapter Release 1.1
+  planned at about 2 h 35 min on this machine's speed (chapter Release 1.1
   ECO, section Schedule), with the 1.0 top's sign-off beside the ECO.
 - The ECO lowers the top's worst slacks, on its own new paths: setup +2.1 ps
   on `ecc_count` (the release's +13.7 ps path now reads +20.1) and hold
@@ -99,9 +99,9 @@ is `runs/runs.rst`.
 - `make signoff` passes `SIGNOFF_FLAGS` to every sign-off run; with
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
-- The top's DRC deck runs on signoff's draw of windows (233 of 1,161).
-  Seeds 7 and 11 ran on the ECO'd top (run record ECO ECC count 2); no other
-  draw has run on release 1.0 here.
+- The top's DRC deck runs on 233 of the die's 1,161 windows a draw. On the
+  ECO'd top the default draw and seeds 7 and 11 passed (run record ECO ECC
+  count 2); on release 1.0 only the default draw has run here.
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
