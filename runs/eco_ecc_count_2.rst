@@ -202,3 +202,20 @@ was generated from the two final DEFs and the ECO's cell lists by
 next to the register file, and the rest along the dispatch.
 
 .. image:: eco_ecc_count_2.png
+
+Trial: larger margins in the rounds
+-----------------------------------
+
+To see what the margins cost, the ECO ran once more in a folder of its own
+(``make eco-ecc-count ECO_DIR=build/eco_m30 ECO_ROUND_MARGIN=30
+ECO_HOLD_MARGIN=3``, same commit and threads; not the committed settings).
+The patch came out as in the fifth try (819 cells); the rounds added 13, 3 and
+0 cells and gave hold buffers to ``u_dispatch.bc_sel[0]/SI`` (-0.3 ps) and
+``u_regs.ecc_count[8]/SI`` (+2.7 ps); the mend changed the wires of 79 nets
+with no marker. The extraction after fill read +19.6 ps of setup at SS, and
++1.4 ps of hold at FF in the report script of the top's ECO stage, on
+``u_input_buffer.entry_data[173]/D``, a path of release 1.0 that the same
+script reads at +0.9 ps on the release's own top, where sign-off's worst hold
+is +2.5 ps on a scan link and this path is not among its worst. 835 cells
+were added in all. That
+build has not been signed off; the committed settings remain 14 and 1 ps.

@@ -89,7 +89,9 @@ is `runs/runs.rst`.
   +1.4 ps at FF on a new scan link (the release's +2.5 ps link now reads
   +9.4). The timing rounds' margins (14 ps of setup and 1 ps of hold in their
   own view, which reads about 16 ps of setup above the next extraction) set
-  them; larger margins were not tried.
+  them. A trial with margins of 30 and 3 ps in a folder of its own read
+  +19.6 ps of setup after fill with 835 cells added (run record ECO ECC count
+  2); it has not been signed off, and the committed margins are 14 and 1 ps.
 - The ECO's clock-pin slew is 54.8 ps at TT (release 1.0: 29.6), where leaves
   took up to four new flops; the limit is 60.
 - Port skew passes by 2.6 ps (47.4 ps of 50 at FF) on release 1.1, and by
