@@ -90,13 +90,18 @@ reruns when the content of its inputs changes.
     ECO stage's for the first round, a new one for each later round) over
     placement estimates, so that a net that the resizer changes is estimated
     and every other net keeps its extracted parasitics. It repairs slew,
-    capacitance and setup at a margin of 14 ps (``ECO_ROUND_MARGIN``), the
-    release's worst slack at sign-off being 13.7 ps. Each scan input whose
-    hold slack at the worst corner is under 1 ps (``ECO_HOLD_MARGIN``; this
-    view read the release's top 1.6 ps below sign-off) gets one ``BUFx2``
-    ahead of it for each 12 ps missing. The round keeps every cell of the
-    patched database in place as in step 7, and routes the changed nets with
-    every other wire held.
+    capacitance and setup at a margin of 30 ps (``ECO_ROUND_MARGIN``): a
+    round ends about 16 ps above the next extraction, and the patch's paths
+    are to stay above the release's worst slack at sign-off, 13.7 ps (a
+    margin of 14 ps left +2.1 ps). Each scan input whose hold slack at the
+    worst corner is under 3 ps (``ECO_HOLD_MARGIN``; this view read the
+    release's top 1.6 ps below sign-off, and a margin of 1 ps left a new
+    scan link at +1.4 ps, under the release's +2.5) gets one ``BUFx2`` ahead
+    of it for each 12 ps missing. The round keeps every cell of the patched
+    database in place as in step 7, and routes the changed nets with every
+    other wire held. The rounds start from a copy of the patched database
+    and write a database of their own, so that the stage gives the same
+    result when it runs again alone.
 11. Mend (``flow/eco/route_mend.tcl``). The router passes once over the whole
     top with every wire in place and as an ordinary net, which keeps every
     wire and finds the markers, and then routes again only the nets that a

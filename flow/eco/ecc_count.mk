@@ -59,12 +59,14 @@ ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 # patch's worst path (chapter Release 1.1 ECO, section Method)
 ECO_SETUP_MARGIN := 25
 # setup margin of the timing round on the routed and extracted patch, in
-# ps: the release's worst path had 13.7 ps at sign-off, and the round keeps
-# the patch's paths above it
-ECO_ROUND_MARGIN := 14
+# ps: a round ends about 16 ps above the next extraction, so a margin of 30
+# leaves the patch's paths above the release's worst path (13.7 ps at
+# sign-off); 14 left +2.1 (chapter Release 1.1 ECO, section Method)
+ECO_ROUND_MARGIN := 30
 # hold margin of the scan links in the timing rounds, in ps: this view read
-# the release's top 1.6 ps below sign-off (0.9 for 2.5)
-ECO_HOLD_MARGIN := 1
+# the release's top 1.6 ps below sign-off (0.9 for 2.5), and a margin of 1
+# left a new scan link at +1.4 ps at sign-off, under the release's +2.5
+ECO_HOLD_MARGIN := 3
 
 $(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
@@ -115,8 +117,12 @@ $(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
 # so the first repair alone leaves setup misses. A round's own changes are
 # estimated, and each later round starts from a new extraction: after two,
 # the fifth patched top missed setup by 1.9 ps where the second round had
-# read +14.7. The first round reads the extraction of the top's ECO stage. The stage rewrites that
-# stage's database, so it also reruns when that stage has run again.
+# read +14.7. The first round reads the extraction of the top's ECO stage.
+# The rounds start from a copy of the patched and routed database
+# (5_2_drt.odb, which the top's ECO stage passes through) and write
+# 5_2_rounds.odb, so that the stage gives the same result when it runs again
+# on its own: rewriting the ECO stage's database in place made a second run
+# start from the first one's buffers, whose names it then met again.
 ECO_ROUNDS := 3
 $(ECO_STAMPS)/timing.in: FORCE $(ECO_STAMPS)/eco.done
 	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/functional_eco.tcl flow/fsed_lane/extract.tcl \
@@ -124,14 +130,15 @@ $(ECO_STAMPS)/timing.in: FORCE $(ECO_STAMPS)/eco.done
 
 $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 	: > $(ECO_CONES)/no_patch.tcl
+	cp $(ECO_RESULTS)/5_2_drt.odb $(ECO_RESULTS)/5_2_rounds.odb
 	cp $(ECO_RESULTS)/5_4_eco.spef $(ECO_RESULTS)/5_5_timing_1.spef
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  if [ $$round -gt 1 ]; then \
-	    KIT_DIR=$(KIT_DIR) EXTRACT_DB=$(ECO_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef \
+	    KIT_DIR=$(KIT_DIR) EXTRACT_DB=$(ECO_RESULTS)/5_2_rounds.odb EXTRACT_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef \
 	      $(ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(ECO_LOGS)/5_5_timing_$${round}_extract.log 2>&1 \
 	      || { tail -20 $(ECO_LOGS)/5_5_timing_$${round}_extract.log; exit 1; }; \
 	  fi; \
-	  KIT_DIR=$(KIT_DIR) FUNCTIONAL_PREFIX=eco_$(ECO_NAME)_timing$$round FUNCTIONAL_INPUT=$(ECO_RESULTS)/5_2_route.odb \
+	  KIT_DIR=$(KIT_DIR) FUNCTIONAL_PREFIX=eco_$(ECO_NAME)_timing$$round FUNCTIONAL_INPUT=$(ECO_RESULTS)/5_2_rounds.odb \
 	  FUNCTIONAL_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef FUNCTIONAL_PATCH=$(ECO_CONES)/no_patch.tcl \
 	  FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_timing.odb FUNCTIONAL_DRC=$(ECO_REPORTS)/5_5_timing_$${round}_drc.rpt \
 	  FUNCTIONAL_CELLS=$(ECO_REPORTS)/5_5_timing_$${round}_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
@@ -141,23 +148,23 @@ $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 	    $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/5_5_timing_$$round.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/5_5_timing_$$round.log; exit 1; }; \
 	  grep -E 'FLW-09(6[5-9]|7[0-9])|^worst slack' $(ECO_LOGS)/5_5_timing_$$round.log; \
-	  mv $(ECO_RESULTS)/5_2_timing.odb $(ECO_RESULTS)/5_2_route.odb || exit 1; \
+	  mv $(ECO_RESULTS)/5_2_timing.odb $(ECO_RESULTS)/5_2_rounds.odb || exit 1; \
 	done
 	touch $@
 
 # The router then passes once over the whole top with every wire in place
 # and mends what it finds, since the held-wire sessions leave markers that
-# only this view shows.
+# only this view shows. It reads the rounds' database and writes the one
+# that fill and the final stages read.
 $(ECO_STAMPS)/mend.in: FORCE $(ECO_STAMPS)/timing.done
 	@$(STAMP) $@ $(ECO_STAMPS)/timing.in flow/eco/route_mend.tcl -- $(TOP_THREADS)
 
 $(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/timing.done
-	MEND_INPUT=$(ECO_RESULTS)/5_2_route.odb MEND_OUTPUT=$(ECO_RESULTS)/5_2_mend.odb KIT_DIR=$(KIT_DIR) \
+	MEND_INPUT=$(ECO_RESULTS)/5_2_rounds.odb MEND_OUTPUT=$(ECO_RESULTS)/5_2_route.odb KIT_DIR=$(KIT_DIR) \
 	MEND_DRC=$(ECO_REPORTS)/5_5_mend_drc.rpt MEND_NETS=$(ECO_REPORTS)/5_5_mend_nets.txt \
 	  $(ECO_OPENROAD) flow/eco/route_mend.tcl > $(ECO_LOGS)/5_5_mend.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_5_mend.log; exit 1; }
 	@grep -E 'FLW-098[0-2]' $(ECO_LOGS)/5_5_mend.log
-	mv $(ECO_RESULTS)/5_2_mend.odb $(ECO_RESULTS)/5_2_route.odb
 	touch $@
 
 eco-ecc-count-route: $(ECO_STAMPS)/patched.done
