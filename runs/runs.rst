@@ -60,6 +60,10 @@ eco_ecc_count_2     release 1.1 ECO,   +2.1        0            +1.4      n/a   
                                                                                                                 wireless: -168 ps); four new flops a
                                                                                                                 leaf (clock-pin slew); hold buffers
                                                                                                                 only where the extraction asks
+eco_ecc_count_3     release 1.1 ECO,   +17.2       0            +3.3      n/a         0, pass    25,831         rounds at margins of 30 and 3 ps keep
+                    GDS, sign-off                                                                               the new logic above the release's worst
+                    PASS (recorded)                                                                             paths; the rounds start from a copy of
+                                                                                                                the patched database
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -36,16 +36,16 @@ fsed_top_ecc_count,bench_cycles_per_line,4.775
 fsed_top_ecc_count,bench_latency_cycles,42
 fsed_top_ecc_count,bench_workload_end_ns,44208
 fsed_top_ecc_count,bench_workload_start_ns,34653
-fsed_top_ecc_count,cell_area_um2,3389.3
+fsed_top_ecc_count,cell_area_um2,3390.14
 fsed_top_ecc_count,core_area_um2,113526
 fsed_top_ecc_count,die_area_um2,113526
 fsed_top_ecc_count,excepted_endpoints,1760
 fsed_top_ecc_count,exceptions,8
-fsed_top_ecc_count,hold_slack_ns,0.00137
+fsed_top_ecc_count,hold_slack_ns,0.003306
 fsed_top_ecc_count,max_delays_ns,1
 fsed_top_ecc_count,period_ns,1
 fsed_top_ecc_count,power_mw,317.517
-fsed_top_ecc_count,setup_slack_ns,0.002127
+fsed_top_ecc_count,setup_slack_ns,0.017219
 fsed_top_ecc_count,synth_cells,19104
 fsed_top_ecc_count,timed_endpoints,17680
-fsed_top_ecc_count,wire_length_um,772281
+fsed_top_ecc_count,wire_length_um,772368

@@ -36,36 +36,38 @@ the two passing runs were started by hand on the same build. Figures below come 
 PASS in a recorded run, and the release run is still to come.** Its
 specification, RTL and bench patches, ECO flow and sign-off configuration are
 in (chapter Release 1.1 ECO). On a build from an empty build folder at the
-pinned thread counts, `make eco-ecc-count` of commit 8f189cf patched the
-routed top of release 1.0 (703 gates and 50 flops added, 109 gates removed),
-repaired it on placement estimates and in three timing rounds on its
-extraction, and routed only changed nets with every other wire held
-(`runs/eco_ecc_count_2.rst`). `signoff run signoff/fsed_top_ecc_count.toml
---record` on it gave SIGNOFF PASS (30 passed; `[frozen]` 7 of 7 with 830
-cells added, 109 removed, none moved and 1,315 nets routed again, against
-goals of 880, 153, 0 and 1,720), and its own checks and hand-off views
-passed. On the same build the lane and the 1.0 top gave SIGNOFF PASS with
-release 1.0's figures to the last digit. What is still open for 1.1 is the
-release run: one `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout (planned at about 2 h 35 min, chapter Release 1.1 ECO, section
-Schedule). `make signoff-1.0-top` signs off the 1.0 top alone.
+pinned thread counts, `make eco-ecc-count` patched the routed top of release
+1.0 (703 gates and 50 flops added, 109 gates removed), repaired it on
+placement estimates and in three timing rounds on its extraction, and routed
+only changed nets with every other wire held (`runs/eco_ecc_count_2.rst`);
+with the rounds' margins of commit bf738fc the rounds, mend and final stages
+ran again on the same build (`runs/eco_ecc_count_3.rst`). `signoff run
+signoff/fsed_top_ecc_count.toml --record` on it gave SIGNOFF PASS (30
+passed; `[frozen]` 7 of 7 with 839 cells added, 109 removed, none moved and
+1,333 nets routed again, against goals of 880, 153, 0 and 1,720), and its
+own checks passed. On the same build the lane and the 1.0 top gave SIGNOFF
+PASS with release 1.0's figures to the last digit (`runs/eco_ecc_count_2.rst`).
+What is still open for 1.1 is the release run: one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout (planned at about 2 h 35 min,
+chapter Release 1.1 ECO, section Schedule). `make signoff-1.0-top` signs off
+the 1.0 top alone.
 
-| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/eco_ecc_count_2.rst`) | Run (release 1.0) |
+| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/eco_ecc_count_3.rst`, commit bf738fc) | Run (release 1.0) |
 |---|---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | 42 (bench on the patched RTL) | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | +2.1 ps (new logic, `ecc_count`; the release's worst path +20.1 ps) | `runs/make_signoff_2.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | +1.4 ps (FF, a new scan link; the release's worst path +9.4 ps) | `runs/make_signoff_2.rst` |
+| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | +17.2 ps (new logic, `ecc_count`; the release's worst path +78.0 ps) | `runs/make_signoff_2.rst` |
+| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | +3.3 ps (FF, a scan link of 1.0; the release's worst link +9.4 ps) | `runs/make_signoff_2.rst` |
 | Slew and capacitance | Liberty limits | met | met | met | `runs/make_signoff_2.rst` |
 | Port buffers | a buffer at each port | met | met | met | `runs/make_signoff_2.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 54.8 ps | `runs/make_signoff_2.rst` |
-| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.2 ps at SS, 47.4 ps at FF | `runs/make_signoff_2.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% | `runs/make_signoff_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on the default draw and seeds 7 and 11) | `runs/make_signoff_2.rst` |
+| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 55.0 ps | `runs/make_signoff_2.rst` |
+| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.1 ps at SS, 47.3 ps at FF | `runs/make_signoff_2.rst` |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% VDD, 0.87% VSS | `runs/make_signoff_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on the default draw; seeds 7 and 11 on the build of `runs/eco_ecc_count_2.rst`) | `runs/make_signoff_2.rst` |
 | Power (workload) | reported | 38.3 mW | 317.4 mW | 317.5 mW | `runs/make_signoff_2.rst` |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,822 after routing, as `make top-targets` counts them (19,104 synthesized) | `runs/make_signoff_2.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,831 after routing, as `make top-targets` counts them (19,104 synthesized) | `runs/make_signoff_2.rst` |
 | Lane starting utilization | 56% | 56.00% | | | `make lane-checks` |
 | SLVT share | at most 25% | 14.0% | 0% | 0% | `make top-targets` in `runs/make_signoff_2.rst` |
 | Scan chains | at most 600 flops | 451 longest | 451 longest | 451 longest | `make top-targets` in `runs/make_signoff_2.rst` |
@@ -84,17 +86,9 @@ is `runs/runs.rst`.
   SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
   planned at about 2 h 35 min on this machine's speed (chapter Release 1.1
   ECO, section Schedule), with the 1.0 top's sign-off beside the ECO.
-- The ECO lowers the top's worst slacks, on its own new paths: setup +2.1 ps
-  on `ecc_count` (the release's +13.7 ps path now reads +20.1) and hold
-  +1.4 ps at FF on a new scan link (the release's +2.5 ps link now reads
-  +9.4). The timing rounds' margins (14 ps of setup and 1 ps of hold in their
-  own view, which reads about 16 ps of setup above the next extraction) set
-  them. A trial with margins of 30 and 3 ps in a folder of its own read
-  +19.6 ps of setup after fill with 835 cells added (run record ECO ECC count
-  2); it has not been signed off, and the committed margins are 14 and 1 ps.
-- The ECO's clock-pin slew is 54.8 ps at TT (release 1.0: 29.6), where leaves
+- The ECO's clock-pin slew is 55.0 ps at TT (release 1.0: 29.6), where leaves
   took up to four new flops; the limit is 60.
-- Port skew passes by 2.6 ps (47.4 ps of 50 at FF) on release 1.1, and by
+- Port skew passes by 2.7 ps (47.3 ps of 50 at FF) on release 1.1, and by
   2 ps (48.0) on release 1.0. The north margin's branches reach it on one
   unbuffered wire of about 100 um over the north lanes, and every other
   branch and lane clock pin has one more buffer stage to meet it.
@@ -102,8 +96,14 @@ is `runs/runs.rst`.
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
 - The top's DRC deck runs on 233 of the die's 1,161 windows a draw. On the
-  ECO'd top the default draw and seeds 7 and 11 passed (run record ECO ECC
-  count 2); on release 1.0 only the default draw has run here.
+  ECO'd top of run record ECO ECC count 2 the default draw and seeds 7 and
+  11 passed; on that of run record ECO ECC count 3 (the current margins)
+  only the default draw has run; on release 1.0 only the default draw has
+  run here.
+- Two runs of the ECO's patch stage from the same commit, in two folders,
+  gave patched databases that differ in their bytes (the first timing
+  round read -34.2 and -30.8 ps; 835 and 839 cells added); the cause was not
+  looked for (run record ECO ECC count 3).
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
