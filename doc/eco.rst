@@ -174,3 +174,8 @@ rounds 7.7 min, mend 9.5 min, fill, extraction and GDS 4 min. On the slower
 machine of run record Make signoff 2 the lane took 1 h 42 and the top 1 h 59;
 with the rest slower in the same proportion the run would take about 6 hours
 there. ``make signoff-1.0-top`` runs the 1.0 top's sign-off alone.
+
+The release run of commit 0b84374 (run record Make signoff 3) took 2 h 46
+min from start to exit: lane 41.5 min, top to its ECO stage 51 min, ECO 41
+min (6 more than planned, beside the 1.0 top's sign-off of 35 min), the
+ECO'd top's sign-off 28 min, then the rest of the hand-off 4 min.

@@ -48,7 +48,8 @@ An earlier trial with the same margins in a folder of its own (run record
 ECO ECC count 2, section Trial) read -34.2 ps before its first round where
 this build read -30.8, and added 835 cells where this build added 839; the
 two folders' patched databases differ in their bytes, and the cause was not
-looked for. The figures below are this build's.
+looked for. The figures below are this build's; the release run (run record
+Make signoff 3) gave the same patched database and final DEF byte for byte.
 
 Sign-off
 --------

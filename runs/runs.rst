@@ -64,6 +64,10 @@ eco_ecc_count_3     release 1.1 ECO,   +17.2       0            +3.3      n/a   
                     GDS, sign-off                                                                               the new logic above the release's worst
                     PASS (recorded)                                                                             paths; the rounds start from a copy of
                                                                                                                 the patched database
+make_signoff_3      release 1.1, both  +17.2       0            +3.3      0           0, pass    25,831         release 1.1: SIGNOFF PASS with --release
+                    levels and the                                                                              on the lane, the 1.0 top and the ECO'd
+                    ECO from a clean                                                                            top in one make (2 h 46 min); figures
+                    checkout                                                                                    equal to the recorded ones
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

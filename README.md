@@ -32,27 +32,25 @@ the two passing runs were started by hand on the same build. Figures below come 
 `runs/make_signoff_2.rst` (commit 75fa1d0) unless another run is named;
 `runs/signoff.csv` holds them.
 
-**Release 1.1 (`ECC_COUNT`) is not released yet: its ECO'd top has SIGNOFF
-PASS in a recorded run, and the release run is still to come.** Its
-specification, RTL and bench patches, ECO flow and sign-off configuration are
-in (chapter Release 1.1 ECO). On a build from an empty build folder at the
-pinned thread counts, `make eco-ecc-count` patched the routed top of release
-1.0 (703 gates and 50 flops added, 109 gates removed), repaired it on
-placement estimates and in three timing rounds on its extraction, and routed
-only changed nets with every other wire held (`runs/eco_ecc_count_2.rst`);
-with the rounds' margins of commit bf738fc the rounds, mend and final stages
-ran again on the same build (`runs/eco_ecc_count_3.rst`). `signoff run
-signoff/fsed_top_ecc_count.toml --record` on it gave SIGNOFF PASS (30
-passed; `[frozen]` 7 of 7 with 839 cells added, 109 removed, none moved and
-1,333 nets routed again, against goals of 880, 153, 0 and 1,720), and its
-own checks passed. On the same build the lane and the 1.0 top gave SIGNOFF
-PASS with release 1.0's figures to the last digit (`runs/eco_ecc_count_2.rst`).
-What is still open for 1.1 is the release run: one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout (planned at about 2 h 35 min,
-chapter Release 1.1 ECO, section Schedule). `make signoff-1.0-top` signs off
-the 1.0 top alone.
+**Release 1.1 (`ECC_COUNT`) is commit 0b84374, and it is signed off:** one
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
+build folder, at the pinned thread counts, exited 0 in 2 h 46 min
+(`runs/make_signoff_3.rst`). It built the lane and the 1.0 top, patched the
+1.0 top's routed database by the ECO, and gave SIGNOFF PASS with `--release`
+on `fsed_lane` (29 passed), `fsed_top` (30 passed) and
+`fsed_top_ecc_count` (31 passed, its figures equal to the recorded ones);
+`signoff/pending` is empty, and the own checks of the lane and of the ECO'd
+top and the hand-off of 1.1 (21 files) passed. The ECO (chapter Release 1.1
+ECO) adds 703 gates and 50 flops and removes 109 gates, repairs the patch on
+placement estimates and in three timing rounds on its extraction, and
+routes only changed nets with every other wire held; `[frozen]` passes 7 of
+7 with 839 cells added, 109 removed, none moved and 1,333 nets routed again,
+against goals of 880, 153, 0 and 1,720. The ECO's runs and causes are in
+`runs/eco_ecc_count_2.rst` and `runs/eco_ecc_count_3.rst`. The 1.1 column
+below comes from `runs/make_signoff_3.rst` (commit 0b84374). `make
+signoff-1.0-top` signs off the 1.0 top alone.
 
-| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/eco_ecc_count_3.rst`, commit bf738fc) | Run (release 1.0) |
+| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/make_signoff_3.rst`, commit 0b84374) | Run (release 1.0) |
 |---|---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | 42 (bench on the patched RTL) | `signoff run`, bench |
@@ -63,7 +61,7 @@ the 1.0 top alone.
 | Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 55.0 ps | `runs/make_signoff_2.rst` |
 | Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.1 ps at SS, 47.3 ps at FF | `runs/make_signoff_2.rst` |
 | Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% VDD, 0.87% VSS | `runs/make_signoff_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on signoff's draw of 233 of 1,161 windows) | clean (DRC deck on the default draw; seeds 7 and 11 on the build of `runs/eco_ecc_count_2.rst`) | `runs/make_signoff_2.rst` |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | clean (DRC deck on the default draw, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | `runs/make_signoff_2.rst` |
 | Power (workload) | reported | 38.3 mW | 317.4 mW | 317.5 mW | `runs/make_signoff_2.rst` |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
@@ -82,10 +80,6 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Release 1.1 has not had its release run: `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder,
-  planned at about 2 h 35 min on this machine's speed (chapter Release 1.1
-  ECO, section Schedule), with the 1.0 top's sign-off beside the ECO.
 - The ECO's clock-pin slew is 55.0 ps at TT (release 1.0: 29.6), where leaves
   took up to four new flops; the limit is 60.
 - Port skew passes by 2.7 ps (47.3 ps of 50 at FF) on release 1.1, and by
@@ -96,14 +90,21 @@ is `runs/runs.rst`.
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
 - The top's DRC deck runs on 233 of the die's 1,161 windows a draw. On the
-  ECO'd top of run record ECO ECC count 2 the default draw and seeds 7 and
-  11 passed; on that of run record ECO ECC count 3 (the current margins)
-  only the default draw has run; on release 1.0 only the default draw has
-  run here.
-- Two runs of the ECO's patch stage from the same commit, in two folders,
-  gave patched databases that differ in their bytes (the first timing
-  round read -34.2 and -30.8 ps; 835 and 839 cells added); the cause was not
-  looked for (run record ECO ECC count 3).
+  build of the release run, the default draw and seeds 7 and 11 passed on
+  both the 1.0 top and the ECO'd top (`runs/make_signoff_3.rst`); the
+  three draws together do not cover every window.
+- The lanes of release 1.1 are the ones that the same make builds for the
+  1.0 top, from sources unchanged since commit 75fa1d0. Their netlist, DEF,
+  LEF and Liberty views equal byte for byte those of another build of the
+  same sources (the GDS differs only in its header dates); they were not
+  compared with the files of release 1.0's own build, which is gone.
+- The margin trial of run record ECO ECC count 2 (section Trial), in a
+  folder of its own, gave a patched database that differs from that of the
+  two later builds (its first timing round read -34.2 ps where they read
+  -30.8, and it added 835 cells where they added 839); those two builds,
+  in two build folders, gave the same patched database and final DEF byte
+  for byte (`runs/make_signoff_3.rst`). The cause of the trial's difference
+  was not looked for.
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
