@@ -11,6 +11,7 @@ include scripts/own_checks.mk
 include scripts/flat.mk
 include flow/handoff.mk
 include flow/eco/ecc_count.mk
+include flow/grade.mk
 
 # everything CI runs; the two benches run beside the flow, whose own make
 # steps must stay in order

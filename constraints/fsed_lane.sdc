@@ -11,8 +11,22 @@ if {$mode ni {func shift both}} {
   error "fsed_lane.sdc: unknown mode $mode"
 }
 
+# Functional period: 1000 ps for the DDR5-8000 product (releases 1.0 and
+# 1.1), 952 ps for the DDR5-8400 speed grade (release 1.2), chosen by the
+# setting FSED_PERIOD (in the environment or as a variable of the same name).
+if {[info exists ::env(FSED_PERIOD)]} {
+  set func_period $::env(FSED_PERIOD)
+} elseif {[info exists ::FSED_PERIOD]} {
+  set func_period $::FSED_PERIOD
+} else {
+  set func_period 1000
+}
+if {$func_period ni {1000 952}} {
+  error "fsed_lane.sdc: no port budgets for a period of $func_period ps"
+}
+
 # core clock
-set period [dict get {func 1000 shift 10000 both 1000} $mode]
+set period [dict get [list func $func_period shift 10000 both $func_period] $mode]
 create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -58,11 +72,15 @@ set_load 5 [all_outputs]
 # paths (read multiplexer selects included) get the rest of the cycle.
 # Outputs leave lane registers and reach the top's registers through the
 # output chains, so each side gets half the cycle. Shift mode gives every
-# port 4 ns of its 10 ns.
+# port 4 ns of its 10 ns. At 952 ps the budgets are derived again from the
+# flat classes across the lane's edge (chapter Speed grade DDR5-8400,
+# section Budgets): the top's share of each class shrinks by what its own
+# side of the path can give, and the lane takes the rest of the 48 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget [dict get {func 400 shift 4000 both 400} $mode]
-set output_budget [dict get {func 500 shift 4000 both 500} $mode]
+set top_share [dict get {1000 {400 500} 952 {381 476}} $func_period]
+set input_budget [dict get [list func [lindex $top_share 0] shift 4000 both [lindex $top_share 0]] $mode]
+set output_budget [dict get [list func [lindex $top_share 1] shift 4000 both [lindex $top_share 1]] $mode]
 set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $output_budget [all_outputs]

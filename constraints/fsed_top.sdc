@@ -11,8 +11,23 @@ if {$mode ni {func shift both}} {
   error "fsed_top.sdc: unknown mode $mode"
 }
 
+# Functional period: 1000 ps for the DDR5-8000 product (releases 1.0 and
+# 1.1), 952 ps for the DDR5-8400 speed grade (release 1.2), chosen by the
+# setting FSED_PERIOD (in the environment or as a variable of the same name).
+# The external port delays stay the same in absolute time.
+if {[info exists ::env(FSED_PERIOD)]} {
+  set func_period $::env(FSED_PERIOD)
+} elseif {[info exists ::FSED_PERIOD]} {
+  set func_period $::FSED_PERIOD
+} else {
+  set func_period 1000
+}
+if {$func_period ni {1000 952}} {
+  error "fsed_top.sdc: no budgets for a period of $func_period ps"
+}
+
 # clocks
-set core_period [dict get {func 1000 shift 10000 both 1000} $mode]
+set core_period [dict get [list func $func_period shift 10000 both $func_period] $mode]
 create_clock -name core_clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [get_clocks {core_clk apb_clk}]
@@ -105,8 +120,8 @@ set_output_delay {*}$apb_outside -min 0 [concat $apb_outputs $apb_scan_out]
 # handshake through two-flop synchronizers, with address, data and direction
 # held stable. Each crossing is bounded to one core period so that the held
 # fields settle before the synchronized request, and has no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
@@ -114,7 +129,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # rst_n and apb_presetn are asynchronous to both clocks and enter through
 # reset synchronizers (bypassed in test mode). They are bounded to one core
 # period and have no hold relation.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # scan ports in the flow's mode

@@ -31,11 +31,25 @@ kit: build/kit/asap7.done
 # port budgets must follow the clock tree later on.
 
 FSED_ROOT := $(CURDIR)
+
+# Settings of a build. The defaults build the lane of releases 1.0 and 1.1;
+# the DDR5-8400 speed grade (flow/grade.mk) gives its own on make's command
+# line: the functional period in ps (FSED_PERIOD, read by the SDC and by
+# synthesis; empty is 1000), the sign-off name of the level (its limits and
+# configuration in signoff/), the build folder, and the sources
+# (LANE_VERILOG). LANE_OUTLINE_FROZEN = 1 places the netlist on the frozen
+# outline instead of deriving the outline from it.
+FSED_PERIOD ?=
+PERIOD_SETTING = $(if $(FSED_PERIOD),FSED_PERIOD=$(FSED_PERIOD))
+LANE_NAME ?= fsed_lane
+LANE_OUTLINE_FROZEN ?= 0
 LANE_DIR := build/fsed_lane
 LANE_RESULTS := $(LANE_DIR)/results
 LANE_STAMPS := $(LANE_DIR)/stamps
-LANE_VERILOG ?= rtl/common/fsed_pkg.sv rtl/common/sram_256x32.sv rtl/common/clock_gate.sv \
-                $(sort $(wildcard rtl/lane/*.sv))
+# RTL_DIR is the folder of the sources: rtl/ itself, or a patched copy
+RTL_DIR ?= rtl
+LANE_VERILOG ?= $(RTL_DIR)/common/fsed_pkg.sv $(RTL_DIR)/common/sram_256x32.sv $(RTL_DIR)/common/clock_gate.sv \
+                $(sort $(wildcard $(RTL_DIR)/lane/*.sv))
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
@@ -53,7 +67,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS) \
   SIGNOFF_MODE=func \
   VERILOG_FILES="$(addprefix $(FSED_ROOT)/,$(LANE_VERILOG))" \
-  DONT_USE_CELLS="$(LANE_DONT_USE)"
+  DONT_USE_CELLS="$(LANE_DONT_USE)" \
+  $(PERIOD_SETTING)
 
 LANE_FLOW_FILES = flow/fsed_lane/config.mk build/kit/asap7.in
 LANE_ROUTE_FILES = $(LANE_FLOW_FILES) flow/fsed_lane/config_route.mk
@@ -71,16 +86,18 @@ lane-synth: $(LANE_STAMPS)/synth.done
 
 # The outline comes from the synthesized netlist by the rule of 56% starting
 # utilization. It was frozen with the RTL, so a netlist that gives another
-# outline stops the flow.
+# outline stops the flow. With LANE_OUTLINE_FROZEN = 1 the frozen outline is
+# the input, and the report gives the utilization on it beside 56%.
 LANE_OUTLINE := $(LANE_DIR)/outline.mk
 LANE_FROZEN_DIE := 0 0 96.228 98.280
+LANE_OUTLINE_ENV = $(if $(filter 1,$(LANE_OUTLINE_FROZEN)),OUTLINE_FROZEN_DIE="$(LANE_FROZEN_DIE)")
 
 $(LANE_STAMPS)/outline.in: FORCE $(LANE_STAMPS)/synth.done
-	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.odb flow/fsed_lane/outline.tcl
+	@$(STAMP) $@ $(LANE_RESULTS)/1_synth.odb flow/fsed_lane/outline.tcl -- $(LANE_OUTLINE_ENV)
 
 $(LANE_OUTLINE): $(LANE_STAMPS)/outline.in
 	@mkdir -p $(LANE_DIR)/reports
-	OUTLINE_DB=$(LANE_RESULTS)/1_synth.odb OUTLINE_MK=$@ OUTLINE_REPORT=$(LANE_DIR)/reports/outline.rpt \
+	$(LANE_OUTLINE_ENV) OUTLINE_DB=$(LANE_RESULTS)/1_synth.odb OUTLINE_MK=$@ OUTLINE_REPORT=$(LANE_DIR)/reports/outline.rpt \
 	  openroad -exit -no_init -threads 1 flow/fsed_lane/outline.tcl > $(LANE_DIR)/logs/outline.log 2>&1 \
 	  || { tail -5 $(LANE_DIR)/logs/outline.log; exit 1; }
 	@cat $(LANE_DIR)/reports/outline.rpt
@@ -163,7 +180,8 @@ lane-route: $(LANE_STAMPS)/route.done
 # the routed database through unchanged when nothing fails. Its result is
 # the routed database that the final stage fills.
 LANE_ECO_ENV = KIT_DIR=$(KIT_DIR) DONT_USE_CELLS="$(LANE_DONT_USE)" ECO_MAX_LAYER=M6 ECO_ROUTE_ITERATIONS=40 \
-  ECO_SLOW_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib ECO_FAST_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
+  ECO_SLOW_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib ECO_FAST_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib \
+  $(PERIOD_SETTING)
 
 $(LANE_STAMPS)/eco.in: FORCE $(LANE_STAMPS)/route.done
 	@$(STAMP) $@ $(LANE_RESULTS)/5_2_drt.odb constraints/fsed_lane.sdc build/kit/asap7.in \
@@ -207,7 +225,7 @@ lane-final: $(LANE_STAMPS)/final.done
 LANE_VIEWS := $(LANE_DIR)/views
 LANE_VIEW_ENV = KIT_DIR=$(KIT_DIR) VIEW_CELL=fsed_lane VIEW_MODE=both VIEW_DIR=$(LANE_VIEWS) \
   VIEW_MACRO_LIBS=$(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_lane.sdc
+  VIEW_SPEF=$(LANE_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_lane.sdc $(PERIOD_SETTING)
 
 $(LANE_STAMPS)/views.in: FORCE $(LANE_STAMPS)/final.done
 	@$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef constraints/fsed_lane.sdc \
@@ -233,13 +251,14 @@ lane-checks: lane-place
 	@mkdir -p $(LANE_DIR)/checks
 	@status=0; \
 	for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=constraints/fsed_lane.sdc \
+	  $(PERIOD_SETTING) SIGNOFF_MODE=$$mode CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=constraints/fsed_lane.sdc \
 	  CHECK_LIBS="$(LANE_CHECK_LIBS)" $(LANE_OPENROAD) scripts/check_placed.tcl \
 	    > $(LANE_DIR)/checks/placed_$$mode.log 2>&1 || status=1; \
 	  grep "^check_placed:" $(LANE_DIR)/checks/placed_$$mode.log || { echo "check_placed: FAIL no verdict"; status=1; }; \
 	done; \
 	CHECK_DB=$(LANE_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(LANE_RESULTS)/2_1_floorplan.odb \
-	CHECK_CONFIG=flow/fsed_lane/config.mk CHECK_LIMITS=signoff/fsed_lane.limits.toml \
+	CHECK_CONFIG=flow/fsed_lane/config.mk CHECK_LIMITS=signoff/$(LANE_NAME).limits.toml \
+	$(if $(filter 1,$(LANE_OUTLINE_FROZEN)),CHECK_FROZEN_DIE="$(LANE_FROZEN_DIE)") \
 	$(foreach layer,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(if $($(layer)),$(layer)=$($(layer)))) \
 	  $(LANE_OPENROAD) scripts/check_lane_targets.tcl > $(LANE_DIR)/checks/targets.log 2>&1 || status=1; \
 	grep "^check_lane_targets:" $(LANE_DIR)/checks/targets.log || { echo "check_lane_targets: FAIL no verdict"; status=1; }; \
@@ -247,11 +266,11 @@ lane-checks: lane-place
 
 # constraints and taps of the placed lane against its limits
 lane-early: lane-place
-	signoff run signoff/fsed_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/fsed_lane.early
+	signoff run signoff/$(LANE_NAME).toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/$(LANE_NAME).early
 
 # placed timing at the slow corner, density map and layout picture
 lane-report: lane-place
-	SIGNOFF_MODE=func REPORT_DB=$(LANE_RESULTS)/3_place.odb REPORT_SDC=constraints/fsed_lane.sdc \
+	$(PERIOD_SETTING) SIGNOFF_MODE=func REPORT_DB=$(LANE_RESULTS)/3_place.odb REPORT_SDC=constraints/fsed_lane.sdc \
 	REPORT_LIBS="$(LANE_CHECK_LIBS)" REPORT_RC=$(KIT_DIR)/setRC.tcl REPORT_DIR=$(LANE_DIR)/reports/place \
 	QT_QPA_PLATFORM=offscreen $(LANE_OPENROAD) scripts/report_lane_place.tcl > $(LANE_DIR)/logs/report_place.log 2>&1
 	@head -4 $(LANE_DIR)/reports/place/timing.rpt

@@ -74,7 +74,18 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$area / $core_area}]
 note [format "utilization at the floorplan %.2f%% (%.1f of %.1f um2)" [expr {100 * $utilization}] [expr {$area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+if {[info exists ::env(CHECK_FROZEN_DIE)]} {
+  # A netlist built after the freeze sits on the frozen outline: the die must
+  # be that outline, and the utilization on it is reported beside the target.
+  set die [$block getDieArea]
+  set frozen [lmap value $::env(CHECK_FROZEN_DIE) {expr {round($value * $dbu)}}]
+  set actual [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  if {$actual ne $frozen} {
+    fail "the die is [lmap v $actual {expr {double($v) / $dbu}}], not the frozen outline $::env(CHECK_FROZEN_DIE)"
+  }
+  note [format "utilization on the frozen outline %.2f%%, beside the target of %.2f%% that set the outline" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+} elseif {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization at the floorplan is %.2f%%, the target is %.0f%% within %.0f points" \
     [expr {100 * $utilization}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 }

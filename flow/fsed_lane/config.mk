@@ -7,7 +7,8 @@ export SDC_FILE = $(FSED_ROOT)/constraints/fsed_lane.sdc
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# FSED_PERIOD (ps) is set for the DDR5-8400 speed grade; releases 1.0 and 1.1 leave it empty
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(FSED_PERIOD),$(FSED_PERIOD),1000)
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC

@@ -73,15 +73,33 @@ set total [expr {$cell_area + $swap_area + $tie_area + $macro_area}]
 # The row count is 8k+4, so that the core's north edge, and the macros flush
 # with it, fall on the macros' M4 pin tracks.
 set core_target [expr {$total / $utilization}]
-set side [expr {sqrt($core_target)}]
-set rows [expr {round(($side / $row_height - $row_offset) / $row_step) * $row_step + $row_offset}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_area [expr {$core_width * $core_height}]
 set margin [expr {$margin_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(OUTLINE_FROZEN_DIE)]} {
+  # A netlist built after the freeze (another period, or a timing patch) is
+  # placed on the frozen outline, which is then an input: its core is the
+  # die less the margins, and the utilization on it is reported beside the
+  # target.
+  lassign $::env(OUTLINE_FROZEN_DIE) x0 y0 die_width die_height
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set rows [expr {round($core_height / $row_height)}]
+  set sites [expr {round($core_width / $site_width)}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || ($rows - $row_offset) % $row_step != 0
+      || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "outline: the frozen die $::env(OUTLINE_FROZEN_DIE) is not 8k+4 whole rows and whole sites inside its margins"
+  }
+  set source "frozen outline"
+} else {
+  set side [expr {sqrt($core_target)}]
+  set rows [expr {round(($side / $row_height - $row_offset) / $row_step) * $row_step + $row_offset}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round($core_target / $core_height / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set source "derived at [format %.0f%% [expr {100 * $utilization}]]"
+}
+set core_area [expr {$core_width * $core_height}]
 
 set file [open $::env(OUTLINE_MK) w]
 puts $file [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
@@ -99,7 +117,7 @@ puts $file [format "core at %.0f%%                          %9.1f um2" [expr {10
 puts $file [format "core height, %d rows               %9.3f um" $rows $core_height]
 puts $file [format "core width, %d sites              %9.3f um" $sites $core_width]
 puts $file [format "core area                              %9.1f um2" $core_area]
-puts $file [format "utilization                            %9.2f%%" [expr {100 * $total / $core_area}]]
-puts $file [format "die                                    %.3f x %.3f um" $die_width $die_height]
+puts $file [format "utilization                            %9.2f%%  (target %.2f%%)" [expr {100 * $total / $core_area}] [expr {100 * $utilization}]]
+puts $file [format "die                                    %.3f x %.3f um, %s" $die_width $die_height $source]
 close $file
 puts [exec cat $::env(OUTLINE_REPORT)]

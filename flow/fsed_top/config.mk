@@ -9,7 +9,8 @@ TOP_FLOW = $(FSED_ROOT)/flow/fsed_top
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_BLACKBOXES = fsed_lane
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+# FSED_PERIOD (ps) is set for the DDR5-8400 speed grade; releases 1.0 and 1.1 leave it empty
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(FSED_PERIOD),$(FSED_PERIOD),1000)
 export ADDER_MAP_FILE =
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC

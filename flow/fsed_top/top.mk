@@ -24,8 +24,8 @@ TOP_ROUTE_FROM ?= -1000
 # detailed routing repairs hold against extracted parasitics.
 TOP_GRT_HOLD_MARGIN ?= 5
 LANE_STUB := $(TOP_DIR)/lane/fsed_lane_ports.sv
-TOP_VERILOG ?= $(filter-out rtl/common/sram_256x32.sv,$(sort $(wildcard rtl/common/*.sv))) \
-               $(sort $(wildcard rtl/top/*.sv)) $(LANE_STUB)
+TOP_VERILOG ?= $(filter-out $(RTL_DIR)/common/sram_256x32.sv,$(sort $(wildcard $(RTL_DIR)/common/*.sv))) \
+               $(sort $(wildcard $(RTL_DIR)/top/*.sv)) $(LANE_STUB)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD_EXE ?= openroad
 
