@@ -3,7 +3,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 BENCH_JOBS ?= 3
 
-.PHONY: ci test-model bench bench-top bench-lane bench-eco early withdrawn signoff signoff-1.0-top own-checks model docs clean
+.PHONY: ci test-model bench bench-top bench-lane bench-eco bench-grade early withdrawn signoff signoff-1.1 signoff-1.0-top own-checks model docs clean
 
 include flow/flow.mk
 include flow/fsed_top/top.mk
@@ -13,14 +13,14 @@ include flow/handoff.mk
 include flow/eco/ecc_count.mk
 include flow/grade.mk
 
-# everything CI runs; the two benches run beside the flow, whose own make
-# steps must stay in order
+# everything CI runs; the benches run beside the flow, whose own make steps
+# must stay in order. The placement run is the speed grade's lane.
 ci: test-model
 	mkdir -p build
 	$(MAKE) bench-top bench-eco > build/ci_bench_top.log 2>&1 & top=$$!; \
-	$(MAKE) bench-lane > build/ci_bench_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) bench-lane bench-grade > build/ci_bench_lane.log 2>&1 & lane=$$!; \
 	status=0; \
-	$(MAKE) lane-checks early withdrawn || status=1; \
+	$(MAKE) grade-lane-checks grade-lane-early grade-top-early top-early withdrawn || status=1; \
 	wait $$top || status=1; \
 	wait $$lane || status=1; \
 	cat build/ci_bench_top.log build/ci_bench_lane.log; \
@@ -48,8 +48,39 @@ early: lane-early top-early
 withdrawn: lane-synth top-synth
 	$(PYTHON_EXE) scripts/check_withdrawn.py $(wildcard $(addprefix build/*/results/,1_synth.v 6_final.v 6_final.gds))
 
-# Release 1.1 from a clean checkout: both levels from RTL to GDS, the ECO on
-# the top's routed database, sign-off of the lane, the 1.0 top and the ECO'd
+# Release 1.2 from a clean checkout: the DDR5-8400 speed grade's lane and
+# top from RTL to GDS, their sign-off, own checks and hand-off views. The top
+# is made in a make of its own, which finds the lane's views. Beside the top's
+# flow run the lane's sign-off and then its own checks (8 + 6 threads), and
+# beside the top's sign-off its own checks and then the hand-off (8 + 4)
+# (chapter Speed grade DDR5-8400, section Schedule). Each writes its
+# own log, printed once it ends. Every step runs, and the target fails if any
+# failed. SIGNOFF_FLAGS goes to every sign-off run (--release for a release:
+# an open item then fails). signoff refuses --record with --release, so
+# figures are recorded in a run of their own.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+LANE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 6
+
+signoff:
+	@mkdir -p build/logs; status=0; \
+	$(MAKE) grade-lane-final grade-lane-views || exit 1; \
+	{ signoff run signoff/fsed_lane_8400.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane_8400.log 2>&1; \
+	  lane=$$?; $(MAKE) grade-own-lane > build/logs/own_checks_lane_8400.log 2>&1 && exit $$lane; exit 1; } & lane=$$!; \
+	$(MAKE) grade-top-final > build/logs/top_8400.log 2>&1 || { cat build/logs/top_8400.log; wait $$lane; \
+	  cat build/logs/signoff_lane_8400.log build/logs/own_checks_lane_8400.log; exit 1; }; \
+	signoff run signoff/fsed_top_8400.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/logs/signoff_top_8400.log 2>&1 & top=$$!; \
+	$(MAKE) grade-own-top > build/logs/own_checks_top_8400.log 2>&1 || status=1; \
+	$(MAKE) grade-handoff HANDOFF_THREADS=4 > build/logs/handoff_8400.log 2>&1 || status=1; \
+	wait $$lane || status=1; \
+	wait $$top || status=1; \
+	cat build/logs/top_8400.log build/logs/signoff_lane_8400.log build/logs/own_checks_lane_8400.log \
+	  build/logs/signoff_top_8400.log build/logs/own_checks_top_8400.log build/logs/handoff_8400.log; \
+	exit $$status
+
+# Release 1.1 from a clean checkout (make signoff-1.1): both levels from RTL
+# to GDS, the ECO on the top's routed database, sign-off of the lane, the 1.0 top and the ECO'd
 # top, the project's own checks of the lane and of the ECO'd top, and the
 # hand-off views of 1.1. The top is made in a make of its own, which finds the
 # lane's views. Beside the top's flow run the lane's sign-off and then its own
@@ -60,14 +91,10 @@ withdrawn: lane-synth top-synth
 # and the target fails if any failed. SIGNOFF_FLAGS goes to every sign-off
 # run (--release for a release: an open item then fails). signoff refuses
 # --record with --release, so figures are recorded in a run of their own.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_FLAGS ?=
-LANE_SIGNOFF_JOBS ?= 6
-TOP_SIGNOFF_JOBS ?= 6
 LANE_OWN_CHECKS = lane-checks scan-shift-lane four-state-lane
 ECO_OWN_CHECKS = withdrawn top-bumps eco-ecc-count-checks
 
-signoff:
+signoff-1.1:
 	@mkdir -p build/logs; status=0; \
 	$(MAKE) lane-final lane-views || exit 1; \
 	{ signoff run signoff/fsed_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) > build/logs/signoff_lane.log 2>&1; \

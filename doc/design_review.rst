@@ -195,3 +195,62 @@ requirements, the interface chapter and the released register file.
      - minor
      - The ECO's bench patch moves 0x01C from the holes to the registers.
      - ``+test=registers`` on the released and the patched RTL
+
+Release 1.2 speed grade
+-----------------------
+
+The DDR5-8400 speed grade (release 1.1's function closed again at 952 ps on
+the same outlines and pins) was reviewed by one reviewer who had no part in
+it and was given the requirements, the plan, the grade's limits and the
+released design's documents and run records. Each finding was checked
+against the run records before the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 33 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - At 952 ps the port-register skew bar is 47.6 ps, and release 1.0
+       measures 48.0 ps at FF. The north margin's branch crosses lanes 0 to 3
+       on one wire, where no buffer can stand, and both ways of adding
+       stages were tried on release 1.0 and failed (the north margin later,
+       at about 56 ps, or the spine's registers 43 ps early).
+     - serious
+     - The crossing's delay is cut instead, measured at FF on a trial tree
+       before it is adopted, aiming at 40 ps or less (chapter Speed grade
+       DDR5-8400, section Clock tree).
+     - the grade top's clocks check at every corner, and the trial tree's
+       skew in its run record
+   * - The lane's outline step derives the die from 56% utilization and stops
+       on any other outline than 96.228 by 98.28 um, so a netlist built at
+       952 ps ends the lane's flow at its outline, and the 56% check fails
+       beyond about 4% more cell area.
+     - serious
+     - The grade's outline step takes the frozen outline as its input, and
+       the lane's starting utilization on it is reported beside 56.00%.
+     - the grade lane's placement checks
+   * - The lane's edge has no budget at 952 ps. The flat classes of release
+       1.0 (+36.1 ps top to lane, +33.0 ps lane to top) become about -12 and
+       -15 ps with release 1.0's port split, and the lane's worst port path
+       (``rd_valid`` to ``rd_data``, +9.0 ps) holds two delay cells for hold.
+     - serious
+     - The grade's lane port budgets are derived again from the flat
+       classes, and the flat classes are read at the grade top's global
+       route (chapter Speed grade DDR5-8400, section Budgets).
+     - flat timing of the grade's two levels at every corner and mode
+   * - ``make signoff`` building releases 1.0, 1.1 and the grade takes about
+       5 h on the faster machine and about 11 h on the slower one.
+     - minor
+     - ``make signoff`` builds release 1.2, release 1.1 keeps a target of its
+       own (``make signoff-1.1``), and the grade's lane starts at once.
+     - the release run's stage times
+   * - "Byte for byte as before" never held in full, since GDS headers carry
+       dates and ``.odb`` checksums differ between builds.
+     - minor
+     - The comparison is of netlists, DEF, LEF, Liberty, SPEF and SDC, and
+       of GDS once the dates are cleared, against a build of release 1.1
+       from the same session.
+     - the comparison in the release run's record

@@ -150,7 +150,8 @@ added flop is a new sink of the clock tree.
 Schedule
 --------
 
-``make signoff`` builds release 1.1 from a clean checkout. The stage times of
+``make signoff-1.1`` builds release 1.1 from a clean checkout (``make
+signoff`` builds release 1.2, chapter Speed grade DDR5-8400). The stage times of
 the build of run record ECO ECC count 2 (8 flow threads, from an empty build
 folder, on the machine of that record) give its plan:
 
@@ -168,7 +169,7 @@ ECO'd top's sign-off      31 min     the ECO'd top's own checks (15 min), then t
 
 The steps in the first column run one after the other, about 2 h 35 min,
 within the aim of about 5.5 hours; the 1.0 top's sign-off fits beside the
-ECO, so it stays in ``make signoff``. The ECO's steps at 8 threads: synthesis 0.5 min,
+ECO, so it stays in ``make signoff-1.1``. The ECO's steps at 8 threads: synthesis 0.5 min,
 patch and first route 12 min, the top's ECO stage 0.6 min, three timing
 rounds 7.7 min, mend 9.5 min, fill, extraction and GDS 4 min. On the slower
 machine of run record Make signoff 2 the lane took 1 h 42 and the top 1 h 59;

@@ -41,6 +41,7 @@ FSED_ROOT := $(CURDIR)
 # outline instead of deriving the outline from it.
 FSED_PERIOD ?=
 PERIOD_SETTING = $(if $(FSED_PERIOD),FSED_PERIOD=$(FSED_PERIOD))
+PERIOD_PREFIX = $(if $(FSED_PERIOD),FSED_PERIOD=$(FSED_PERIOD) )
 LANE_NAME ?= fsed_lane
 LANE_OUTLINE_FROZEN ?= 0
 LANE_DIR := build/fsed_lane

@@ -72,7 +72,7 @@ $(HANDOFF_STAMPS)/top_files.done: $(HANDOFF_STAMPS)/top_files.in
 # the lanes timed by their own Liberty at each corner. The shift views get a
 # library name of their own. Both modes write the abstract, and the two must
 # be equal.
-HANDOFF_TOP_VIEW = KIT_DIR=$(KIT_DIR) VIEW_CELL=fsed_top VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+HANDOFF_TOP_VIEW = $(PERIOD_PREFIX)KIT_DIR=$(KIT_DIR) VIEW_CELL=fsed_top VIEW_DB=$(TOP_RESULTS)/6_final.odb \
   VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/fsed_top.sdc
 HANDOFF_VIEW_NAME_func = fsed_top
 HANDOFF_VIEW_NAME_shift = fsed_top_shift
@@ -141,12 +141,12 @@ HANDOFF_SDC_MACROS_fsed_lane = $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
 HANDOFF_SDC_MACROS_fsed_top = $(HANDOFF_LANE)/fsed_lane_slow.lib $(KIT_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 define handoff_sdc
-	KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=write SDC_SOURCE=constraints/$(1).sdc \
+	$(PERIOD_PREFIX)KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=write SDC_SOURCE=constraints/$(1).sdc \
 	SDC_MACRO_LIBS="$(HANDOFF_SDC_MACROS_$(1))" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	SDC_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
 	  $(HANDOFF_STA) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_sdc_$(2).log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_sdc_$(2).log; exit 1; }
-	KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=read \
+	$(PERIOD_PREFIX)KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=read \
 	SDC_MACRO_LIBS="$(HANDOFF_SDC_MACROS_$(1))" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	SDC_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
 	  $(HANDOFF_STA) flow/handoff/sdc.tcl > $(HANDOFF_LOGS)/$(1)_sdc_$(2)_read.log 2>&1 \
@@ -155,7 +155,7 @@ define handoff_sdc
 	grep "^sdc_timing:" $(HANDOFF_LOGS)/$(1)_sdc_$(2)_read.log | diff $(HANDOFF_WORK)/$(1)_sdc_$(2).txt -
 	@cat $(HANDOFF_WORK)/$(1)_sdc_$(2).txt
 	@printf '%s\t%s\n' '$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc' \
-	  'KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=write SDC_SOURCE=constraints/$(1).sdc SDC_MACRO_LIBS="$(HANDOFF_SDC_MACROS_$(1))" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SDC_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_STA) flow/handoff/sdc.tcl' \
+	  '$(PERIOD_PREFIX)KIT_DIR=$(KIT_DIR) SDC_LEVEL=$(1) SDC_MODE=$(2) SDC_STEP=write SDC_SOURCE=constraints/$(1).sdc SDC_MACRO_LIBS="$(HANDOFF_SDC_MACROS_$(1))" SDC_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SDC_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc $(HANDOFF_STA) flow/handoff/sdc.tcl' \
 	  >> $(HANDOFF_RECORDS)/$(1)_sdc.txt
 
 endef
@@ -183,7 +183,7 @@ HANDOFF_VIEW_LIMIT_func ?= 5
 HANDOFF_VIEW_LIMIT_shift ?= 10
 HANDOFF_CHECK_LIB_func ?= $(HANDOFF_TOP)/fsed_top_slow.lib
 HANDOFF_CHECK_LIB_shift ?= $(HANDOFF_TOP)/fsed_top_shift_slow.lib
-HANDOFF_CHECK = KIT_DIR=$(KIT_DIR) CHECK_LEVEL=fsed_top CHECK_CORNER=slow \
+HANDOFF_CHECK = $(PERIOD_PREFIX)KIT_DIR=$(KIT_DIR) CHECK_LEVEL=fsed_top CHECK_CORNER=slow \
   CHECK_SDC=constraints/fsed_top.sdc CHECK_MACRO_LIBS=$(HANDOFF_LANE)/fsed_lane_slow.lib
 
 define handoff_view_check

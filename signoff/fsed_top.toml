@@ -1,4 +1,4 @@
-include = ["signoff/fsed_top.limits.toml", "signoff/fsed_top_common.toml"]
+include = ["signoff/fsed_top.limits.toml", "signoff/fsed_top_common.toml", "signoff/fsed_top_modes.toml"]
 design = "designs/fsed_top.json"
 # the decks read the lanes' layout too
 patience = 3

@@ -1,5 +1,5 @@
 # Release 1.1: the top after the functional ECO that adds ECC_COUNT
-include = ["signoff/fsed_top.limits.toml", "signoff/fsed_top_common.toml"]
+include = ["signoff/fsed_top.limits.toml", "signoff/fsed_top_common.toml", "signoff/fsed_top_modes.toml"]
 design = "designs/fsed_top_ecc_count.json"
 patience = 3
 

@@ -4,6 +4,7 @@
 
 .PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-early top-images top-bumps
 
+TOP_NAME ?= fsed_top
 TOP_DIR := build/fsed_top
 TOP_RESULTS := $(TOP_DIR)/results
 TOP_REPORTS := $(TOP_DIR)/reports
@@ -73,7 +74,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   FSED_LANE_LEF=$(FSED_ROOT)/$(TOP_LANE_LEF) \
   FSED_LANE_LIBS="$(addprefix $(FSED_ROOT)/,$(TOP_LANE_LIBS))" \
-  FSED_LANE_GDS=$(FSED_ROOT)/$(LANE_RESULTS)/6_final.gds
+  FSED_LANE_GDS=$(FSED_ROOT)/$(LANE_RESULTS)/6_final.gds \
+  $(PERIOD_SETTING)
 
 # From the clock tree on, the flow times the functional and the shift paths
 # in one mode (both, in the SDC), and every stage reads the project's SDC with
@@ -91,7 +93,7 @@ TOP_FLOW_FILES = flow/fsed_top/config.mk build/kit/asap7.in flow/common/scan.tcl
 # figures of a stage: cells, threshold voltages and setup at SS; the congestion
 # map comes from the global route hook
 define top_report
-	REPORT_STAGE=$(1) SIGNOFF_MODE=func FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
+	REPORT_STAGE=$(1) SIGNOFF_MODE=func $(PERIOD_SETTING) FSED_ROOT=$(FSED_ROOT) KIT_DIR=$(KIT_DIR) TOP_DIR=$(TOP_DIR) \
 	  FSED_LANE_LEF=$(TOP_LANE_LEF) FSED_LANE_LIBS="$(TOP_LANE_LIBS)" \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) flow/fsed_top/report.tcl \
 	  > $(TOP_REPORTS)/$(1)_figures.log 2>&1 \
@@ -189,7 +191,8 @@ top-route: $(TOP_STAMPS)/route.done
 # and reports it.
 TOP_ECO ?= 1
 TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) ECO_ROUTE_ITERATIONS=64 DONT_USE_CELLS="$(TOP_DONT_USE)" ECO_MAX_LAYER=M7 \
-  ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))"
+  ECO_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" ECO_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
+  $(PERIOD_SETTING)
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 
 $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
@@ -240,7 +243,7 @@ top-final: $(TOP_STAMPS)/final.done
 
 # constraints of both modes on the synthesized netlist
 top-early: $(TOP_STAMPS)/synth.done
-	signoff run signoff/fsed_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(TOP_DIR)/early -j $(TOP_THREADS)
+	signoff run signoff/$(TOP_NAME).toml --early $(TOP_RESULTS)/1_synth.v --out $(TOP_DIR)/early -j $(TOP_THREADS)
 
 # placement density map; IMAGE_ROUTE_ITERATIONS=N also routes again for a congestion map
 # The GUI exits with 0 even on an error, so the picture itself is the check.
