@@ -73,12 +73,13 @@ set_load 5 [all_outputs]
 # Outputs leave lane registers and reach the top's registers through the
 # output chains, so each side gets half the cycle. Shift mode gives every
 # port 4 ns of its 10 ns. At 952 ps the budgets are derived again from the
-# flat classes across the lane's edge (chapter Speed grade DDR5-8400,
-# section Budgets): the top's share of each class shrinks by what its own
-# side of the path can give, and the lane takes the rest of the 48 ps.
+# slack that each side showed across the lane's edge (chapter Speed grade
+# DDR5-8400, section Budgets): the lane's read-request inputs were the
+# tightest inputs and its outputs had 200 ps to spare, while the top's paths
+# from the lane's outputs were the longest.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set top_share [dict get {1000 {400 500} 952 {381 476}} $func_period]
+set top_share [dict get {1000 {400 500} 952 {360 600}} $func_period]
 set input_budget [dict get [list func [lindex $top_share 0] shift 4000 both [lindex $top_share 0]] $mode]
 set output_budget [dict get [list func [lindex $top_share 1] shift 4000 both [lindex $top_share 1]] $mode]
 set_input_delay {*}$outside -max $input_budget [all_inputs -no_clocks]

@@ -38,8 +38,10 @@ FSED_ROOT := $(CURDIR)
 # synthesis; empty is 1000), the sign-off name of the level (its limits and
 # configuration in signoff/), the build folder, and the sources
 # (LANE_VERILOG). LANE_OUTLINE_FROZEN = 1 places the netlist on the frozen
-# outline instead of deriving the outline from it.
+# outline instead of deriving the outline from it, and FSED_CLOCK_STRAPS = 1
+# stands the clock tree's root and branch buffers on supply straps.
 FSED_PERIOD ?=
+FSED_CLOCK_STRAPS ?= 0
 PERIOD_SETTING = $(if $(FSED_PERIOD),FSED_PERIOD=$(FSED_PERIOD))
 PERIOD_PREFIX = $(if $(FSED_PERIOD),FSED_PERIOD=$(FSED_PERIOD) )
 LANE_NAME ?= fsed_lane
@@ -78,9 +80,19 @@ LANE_ROUTE_FILES = $(LANE_FLOW_FILES) flow/fsed_lane/config_route.mk
 $(LANE_STAMPS)/synth.in: FORCE build/kit/asap7.done
 	@$(STAMP) $@ $(LANE_VERILOG) flow/fsed_lane/config.mk build/kit/asap7.in -- $(LANE_ORFS)
 
+# Yosys gives each cell the real path of its source in an attribute, so
+# sources under build/ carry the folder that build/ links to, and the
+# netlist would differ between build folders. With SYNTH_CHECKOUT_PATHS = 1
+# (the speed grade) the netlist names them by their path in the checkout.
+SYNTH_CHECKOUT_PATHS ?= 0
+BUILD_REAL = $(shell realpath -m --relative-to=$(FSED_ROOT) $(FSED_ROOT)/build)
+define synth_netlist
+	$(if $(filter 1,$(SYNTH_CHECKOUT_PATHS)),sed -E 's#(["|])$(BUILD_REAL)/#\1build/#g' $(1) > $(2),cp $(1) $(2))
+endef
+
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.in $(if $(wildcard $(LANE_RESULTS)/1_synth.odb),,FORCE)
 	$(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.v
+	$(call synth_netlist,$(LANE_RESULTS)/1_2_yosys.v,$(LANE_RESULTS)/1_synth.v)
 	touch $@
 
 lane-synth: $(LANE_STAMPS)/synth.done
@@ -139,7 +151,8 @@ lane-place: $(LANE_STAMPS)/place.done
 # marked as built, so that the port budgets count from the tree's mean
 # arrival.
 LANE_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(LANE_ORFS)) \
-  LANE_SDC=$(FSED_ROOT)/constraints/fsed_lane.sdc
+  LANE_SDC=$(FSED_ROOT)/constraints/fsed_lane.sdc \
+  $(if $(filter 1,$(FSED_CLOCK_STRAPS)),FSED_CLOCK_STRAPS=1)
 define lane_built_sdc
 	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_lane.sdc; } > $(1)
 endef

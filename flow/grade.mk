@@ -30,7 +30,7 @@ $(GRADE_STAMPS)/src.done: $(GRADE_STAMPS)/src.in
 grade-src: $(GRADE_STAMPS)/src.done
 
 GRADE_SETTINGS = FSED_PERIOD=$(GRADE_PERIOD) RTL_DIR=$(GRADE_SRC)/rtl \
-  LANE_NAME=fsed_lane_$(GRADE) LANE_DIR=build/fsed_lane_$(GRADE) LANE_OUTLINE_FROZEN=1 \
+  LANE_NAME=fsed_lane_$(GRADE) LANE_DIR=build/fsed_lane_$(GRADE) LANE_OUTLINE_FROZEN=1 SYNTH_CHECKOUT_PATHS=1 FSED_CLOCK_STRAPS=1 \
   TOP_NAME=fsed_top_$(GRADE) TOP_DIR=build/fsed_top_$(GRADE)
 
 grade-%: $(GRADE_STAMPS)/src.done

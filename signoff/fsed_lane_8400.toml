@@ -22,5 +22,5 @@ vars = { SIGNOFF_MODE = "shift", FSED_PERIOD = "952" }
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.381]
-output_ns = [0.0, 0.476]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.6]

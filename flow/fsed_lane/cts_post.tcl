@@ -119,6 +119,33 @@ foreach pin $::table_clock_pins {
   utl::info FLW 911 [format "cts_post: %s clocked by %s, twin of %s (%.1f um away)" \
     [$macro getName] [$buffer getName] [$nearest getName] [expr {double($best) / $dbu}]]
 }
+
+# tree buffers on straps
+# With FSED_CLOCK_STRAPS = 1 the tree's root and branch buffers, which switch
+# every cycle and draw the most current, stand on the nearest M5 strap away
+# from the macros. At 952 ps a BUFx12f branch buffer at the end of a row
+# against a macro's halo, 4 um from a strap, dropped VSS by 0.438%.
+if {[info exists ::env(FSED_CLOCK_STRAPS)] && $::env(FSED_CLOCK_STRAPS)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_(0|\d+_\d+_\d+)_} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set nearest ""
+    foreach strap $straps {
+      if {$nearest eq "" || abs($strap - $centre) < abs($nearest - $centre)} {
+        set nearest $strap
+      }
+    }
+    $inst setLocation [expr {$nearest - $width / 2}] $y
+    incr moved
+  }
+  utl::info FLW 913 "cts_post: $moved root and branch buffers of the tree moved onto M5 straps"
+}
+
 global_connect
 detailed_placement
 

@@ -107,7 +107,7 @@ $(TOP_STAMPS)/synth.in: FORCE build/kit/asap7.done $(LANE_STUB) $(TOP_LANE_LEF)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.in $(if $(wildcard $(TOP_RESULTS)/1_synth.odb),,FORCE)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	$(call synth_netlist,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_RESULTS)/1_synth.v)
 	$(call top_report,1_synth)
 	touch $@
 

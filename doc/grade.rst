@@ -1,0 +1,67 @@
+Speed grade DDR5-8400
+=====================
+
+The DDR5-8400 product runs its channels at 8400 MT/s, so the core clock of
+the block rises to 1.05 GHz (1:4) and the block is closed again at a period of
+952 ps. Release 1.2 is that grade. It keeps release 1.1's function, with the
+corrected-read count, and release 1.0's outlines, pins, macro places and
+orientations, channels and power grid, so that it drops into the same chip
+floorplan. Clock, mode, port and instance names are those of release 1.1.
+Its levels are signed off as ``fsed_lane_8400`` and ``fsed_top_8400``.
+
+Build
+-----
+
+The grade is a new base layout, not an ECO. Its sources are ``rtl/`` with the
+patches of ``eco/ecc_count`` applied to a copy in ``build/grade_8400/src``,
+followed by any patch in ``grade/8400``, and its bench is release 1.1's
+(``tb/`` with ``eco/ecc_count/tb.patch``) with the same runs and seeds. The
+lane's RTL is unchanged by release 1.1, so the grade's lane differs from
+release 1.0's only by the period that it is built for.
+
+The flow scripts of releases 1.0 and 1.1 build the grade. They take as
+settings the functional period (``FSED_PERIOD``, in ps, read by both SDC files
+and by synthesis), the level names (``LANE_NAME``, ``TOP_NAME``), the build
+folders and the source folder (``RTL_DIR``). ``make grade-TARGET`` makes a
+target of the lane or top flow with the grade's settings (for example
+``make grade-lane-place``); the lane is built in ``build/fsed_lane_8400`` and
+the top in ``build/fsed_top_8400``. With the settings left empty, the same
+scripts give the commands of releases 1.0 and 1.1.
+
+The lane's outline step takes the frozen outline of 96.228 by 98.28 um as its
+input (``LANE_OUTLINE_FROZEN = 1``) instead of deriving it from 56%
+utilization, and reports the utilization on it. The grade's netlist at 952 ps
+has the cell area of release 1.0's, 5,063.5 um2 with scan flops and macros,
+so its starting utilization is 56.00%, the same as release 1.0's.
+
+Budgets
+-------
+
+========================================  ===============  ===============
+Item                                      Release 1.0      Grade
+========================================  ===============  ===============
+core clock period                         1000 ps          952 ps
+period less setup uncertainty (30 ps)     970 ps           922 ps
+port-register skew, 5% of the period      50 ps            47.6 ps
+stream input, 400 ps external delay       600 ps           552 ps
+output channels, 500 ps external delay    500 ps           452 ps
+APB to core crossing, reset bound         1000 ps          952 ps
+macro power for the drop                  1.5 mW           1.575 mW
+static drop shares, lane and top          0.4% and 1.6%    0.4% and 1.6%
+clock-pin slew at TT                      60 ps            60 ps
+hold uncertainty                          8 ps             8 ps
+========================================  ===============  ===============
+
+The external port delays are those of release 1.0 in absolute time, so each
+port path loses the whole 48 ps. Macro power scales with the clock, and the
+static drop with it, by about 5%: about 0.37% in the lane and 1.02% at the top
+against release 1.0's 0.348% and 0.97%.
+
+The lane's ports are budgeted in the top's time. Release 1.0 gave the top
+400 ps of each input path (a register in the spine and up to 250 um of wire)
+and 500 ps of each output path (the output chains), the lane the rest. At
+952 ps the 48 ps are shared by the scale of the period, so that the top keeps
+381 ps of each input path and 476 ps of each output path, and the lane gets
+571 and 476 ps. The flat classes across the lane's edge are read at the grade
+top's global route and in flat timing of both routed levels (section
+Results).
