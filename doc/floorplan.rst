@@ -364,6 +364,19 @@ branches that reach the north margin cross a lane on one unbuffered wire of
 about 100 um, since the north channels have no rows. Every branch that does
 not, and every lane clock pin, gets one more buffer stage to match.
 
+The DDR5-8400 grade builds its tree with the setting ``FSED_CLOCK_LANDING =
+1``, because at 952 ps the port-register skew must stay within 47.6 ps. Each
+branch that reaches a margin then ends at a landing buffer placed among its
+far leaf buffers, so that the crossing wire drives one buffer input instead
+of those leaves and the margin's wire between them. The landing buffer is
+the crossing branch's extra stage. Leaf buffers of such a branch that stand
+in the spine get a stage of their own beside the branch buffer. A branch
+buffer in the spine whose landing lies in a margin moves to the spine's edge
+below it, at least 10 um inside a lane's width, so that the crossing runs
+straight up on M7 over the lane and not on M5 in a channel. A wider M7 wire
+is not used, since the extraction rules hold one M7 width and give a wide
+wire the resistance of a narrow one.
+
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register
 tree with the same target arrival as the flip-flops.

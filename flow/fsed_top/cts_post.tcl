@@ -135,6 +135,7 @@ proc add_clock_stage {inst name} {
 
 set crossing {}
 set branches {}
+set far_leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
     continue
@@ -148,6 +149,7 @@ foreach inst [$block getInsts] {
   lassign [$driver getLocation] driver_x driver_y
   if {abs($x - $driver_x) + abs($y - $driver_y) >= 60 * $dbu} {
     dict set crossing [$driver getName] 1
+    dict lappend far_leaves [$driver getName] $inst
   }
 }
 set stages 0
@@ -156,6 +158,100 @@ dict for {name driver} $branches {
     add_clock_stage $driver "clkstage_$name"
     incr stages
   }
+}
+
+# landing buffers
+# With FSED_CLOCK_LANDING = 1 a crossing branch ends at a landing buffer
+# placed among its far leaf buffers, so that the crossing wire drives one
+# input instead of those leaves and the margin's wire between them, whose
+# load on the wire's 1.25 kohm made up most of its delay. Near leaves of the
+# branch get a stage of their own where the branch buffer stood, so that
+# every leaf keeps the extra stage of the other branches. A wider M7 wire
+# would not help at sign-off, since the extraction rules hold one M7 width
+# and give a wide wire the resistance of a narrow one.
+# A branch from the spine over a lane moves its buffer to the spine's edge
+# below the landing, at least 10 um inside a lane's width, because the
+# router otherwise took such a crossing up a channel on M5 (19 ohm/um,
+# against 12.5 on M7).
+if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
+  set north_row [[$block findInst u_lane0] getBBox]
+  set south_row [[$block findInst u_lane4] getBBox]
+  set lane_spans {}
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] eq "fsed_lane"} {
+      lappend lane_spans [list [[$lane getBBox] xMin] [[$lane getBBox] xMax]]
+    }
+  }
+  set clearance [expr {10 * $dbu}]
+  set landing_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set landings 0
+  set moved 0
+  dict for {name leaves} $far_leaves {
+    set driver [dict get $branches $name]
+    set net [[$driver findITerm Y] getNet]
+    set near {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [$iterm getInst] ni $leaves} {
+        lappend near $iterm
+      }
+    }
+
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $leaves]}]
+    set y [expr {$sum_y / [llength $leaves]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set in_spine [expr {$driver_y > [$south_row yMax] && $driver_y < [$north_row yMin]}]
+    set in_margin [expr {$y >= [$north_row yMax] || $y < [$south_row yMin]}]
+    if {$in_spine && $in_margin} {
+      set best ""
+      foreach span $lane_spans {
+        lassign $span x0 x1
+        set inside [expr {min(max($x, $x0 + $clearance), $x1 - $clearance)}]
+        if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
+          set best $inside
+        }
+      }
+      set x $best
+      $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $driver_y
+      incr moved
+    }
+
+    set landing [odb::dbInst_create $block $landing_master "clkland_$name"]
+    set landing_net [odb::dbNet_create $block "clkland_${name}_net"]
+    $landing_net setSigType CLOCK
+    foreach leaf $leaves {
+      set pin [$leaf findITerm A]
+      $pin disconnect
+      $pin connect $landing_net
+    }
+    [$landing findITerm A] connect $net
+    [$landing findITerm Y] connect $landing_net
+    $landing setLocation [expr {$x - [$landing_master getWidth] / 2}] $y
+    $landing setPlacementStatus PLACED
+    incr landings
+
+    if {[llength $near]} {
+      set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkstage_$name"]
+      set stage_net [odb::dbNet_create $block "clkstage_${name}_net"]
+      $stage_net setSigType CLOCK
+      foreach iterm $near {
+        $iterm disconnect
+        $iterm connect $stage_net
+      }
+      [$stage findITerm A] connect $net
+      [$stage findITerm Y] connect $stage_net
+      $stage setLocation $driver_x $driver_y
+      $stage setPlacementStatus PLACED
+      incr stages
+    }
+  }
+  utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer, $moved branch buffers moved to the spine's edge"
 }
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] eq "fsed_lane"} {

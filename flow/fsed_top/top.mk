@@ -81,7 +81,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # in one mode (both, in the SDC), and every stage reads the project's SDC with
 # the tree marked as built, so that the port budgets count from the tree's
 # mean arrival.
-TOP_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(TOP_ORFS))
+TOP_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(TOP_ORFS)) $(LANDING_SETTING)
+
+# FSED_CLOCK_LANDING = 1 ends each clock branch that crosses to a margin at a
+# landing buffer there (chapter Floorplan, section Clock). Releases 1.0 and
+# 1.1 leave it empty, which keeps their tree and their command lines.
+FSED_CLOCK_LANDING ?=
+LANDING_SETTING = $(if $(FSED_CLOCK_LANDING),FSED_CLOCK_LANDING=$(FSED_CLOCK_LANDING))
 define top_built_sdc
 	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_top.sdc; } > $(1)
 endef
