@@ -366,16 +366,17 @@ not, and every lane clock pin, gets one more buffer stage to match.
 
 The DDR5-8400 grade builds its tree with the setting ``FSED_CLOCK_LANDING =
 1``, because at 952 ps the port-register skew must stay within 47.6 ps. Each
-branch that reaches a margin then ends at a landing buffer placed among its
-far leaf buffers, so that the crossing wire drives one buffer input instead
-of those leaves and the margin's wire between them. The landing buffer is
-the crossing branch's extra stage. Leaf buffers of such a branch that stand
-in the spine get a stage of their own beside the branch buffer. A branch
-buffer in the spine whose landing lies in a margin moves to the spine's edge
-below it, at least 10 um inside a lane's width, so that the crossing runs
-straight up on M7 over the lane and not on M5 in a channel. A wider M7 wire
-is not used, since the extraction rules hold one M7 width and give a wide
-wire the resistance of a narrow one.
+branch counted as crossing (one with a leaf buffer 60 um or more
+from its branch buffer) then ends at a landing buffer placed among its far
+leaf buffers, so that the long wire drives one buffer input instead of those
+leaves and the margin's wire between them. The landing buffer is that
+branch's extra stage, and leaf buffers of the branch that stand near it get
+a stage of their own beside the branch buffer. Where the branch runs from
+the spine to a margin, the branch buffer moves along the spine's edge to
+stand below its landing, and both keep 10 um inside the width of the lane
+under them, so that the crossing is one straight wire over the lane and not
+a wire along the margin or up a channel on M5. A wider M7 wire is not used, since the extraction
+rules hold one M7 width and give a wide wire the resistance of a narrow one.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register

@@ -165,14 +165,16 @@ dict for {name driver} $branches {
 # placed among its far leaf buffers, so that the crossing wire drives one
 # input instead of those leaves and the margin's wire between them, whose
 # load on the wire's 1.25 kohm made up most of its delay. Near leaves of the
-# branch get a stage of their own where the branch buffer stood, so that
+# branch get a stage of their own beside the branch buffer, so that
 # every leaf keeps the extra stage of the other branches. A wider M7 wire
 # would not help at sign-off, since the extraction rules hold one M7 width
 # and give a wide wire the resistance of a narrow one.
-# A branch from the spine over a lane moves its buffer to the spine's edge
-# below the landing, at least 10 um inside a lane's width, because the
-# router otherwise took such a crossing up a channel on M5 (19 ohm/um,
-# against 12.5 on M7).
+# A branch from the spine to a margin moves its buffer along the spine's
+# edge to stand below the landing, and both keep 10 um inside the width of
+# the lane under them, so that the crossing is one straight wire over the
+# lane. With the buffer left where the tree put it, part of the crossing ran
+# along the margin or up a channel on M5 (19 ohm/um, against 12.5 on M7),
+# and the trial tree read 10 ps more skew at FF.
 if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
   set north_row [[$block findInst u_lane0] getBBox]
   set south_row [[$block findInst u_lane4] getBBox]
@@ -209,16 +211,19 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
     set in_spine [expr {$driver_y > [$south_row yMax] && $driver_y < [$north_row yMin]}]
     set in_margin [expr {$y >= [$north_row yMax] || $y < [$south_row yMin]}]
     if {$in_spine && $in_margin} {
-      set best ""
-      foreach span $lane_spans {
-        lassign $span x0 x1
-        set inside [expr {min(max($x, $x0 + $clearance), $x1 - $clearance)}]
-        if {$best eq "" || abs($inside - $x) < abs($best - $x)} {
-          set best $inside
+      set span ""
+      foreach lane $lane_spans {
+        lassign $lane x0 x1
+        set distance [expr {max($x0 - $x, $x - $x1, 0)}]
+        if {$span eq "" || $distance < $best} {
+          set span $lane
+          set best $distance
         }
       }
-      set x $best
-      $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $driver_y
+      lassign $span x0 x1
+      set x [expr {min(max($x, $x0 + $clearance), $x1 - $clearance)}]
+      set driver_x [expr {$x - [[$driver getMaster] getWidth] / 2}]
+      $driver setLocation $driver_x $driver_y
       incr moved
     }
 
@@ -251,7 +256,7 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
       incr stages
     }
   }
-  utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer, $moved branch buffers moved to the spine's edge"
+  utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer, $moved branch buffers moved below their landing"
 }
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] eq "fsed_lane"} {
