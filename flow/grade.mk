@@ -31,7 +31,7 @@ grade-src: $(GRADE_STAMPS)/src.done
 
 GRADE_SETTINGS = FSED_PERIOD=$(GRADE_PERIOD) RTL_DIR=$(GRADE_SRC)/rtl \
   LANE_NAME=fsed_lane_$(GRADE) LANE_DIR=build/fsed_lane_$(GRADE) LANE_OUTLINE_FROZEN=1 SYNTH_CHECKOUT_PATHS=1 FSED_CLOCK_STRAPS=1 \
-  TOP_NAME=fsed_top_$(GRADE) TOP_DIR=build/fsed_top_$(GRADE)
+  TOP_NAME=fsed_top_$(GRADE) TOP_DIR=build/fsed_top_$(GRADE) TOP_SLVT=1 FSED_CLOCK_LANDING=1
 
 grade-%: $(GRADE_STAMPS)/src.done
 	$(MAKE) --no-print-directory $* $(GRADE_SETTINGS)

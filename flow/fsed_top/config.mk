@@ -12,7 +12,8 @@ export SYNTH_BLACKBOXES = fsed_lane
 # FSED_PERIOD (ps) is set for the DDR5-8400 speed grade; releases 1.0 and 1.1 leave it empty
 export ABC_CLOCK_PERIOD_IN_PS = $(if $(FSED_PERIOD),$(FSED_PERIOD),1000)
 export ADDER_MAP_FILE =
-export ASAP7_USE_VT = LVT RVT
+# The speed grade adds SLVT (TOP_SLVT = 1), within the specification's 25% a level
+export ASAP7_USE_VT = LVT RVT$(if $(filter 1,$(TOP_SLVT)), SLVT)
 export CORNER = WC
 
 # lane views

@@ -75,7 +75,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FSED_LANE_LEF=$(FSED_ROOT)/$(TOP_LANE_LEF) \
   FSED_LANE_LIBS="$(addprefix $(FSED_ROOT)/,$(TOP_LANE_LIBS))" \
   FSED_LANE_GDS=$(FSED_ROOT)/$(LANE_RESULTS)/6_final.gds \
-  $(PERIOD_SETTING)
+  $(PERIOD_SETTING) $(if $(filter 1,$(TOP_SLVT)),TOP_SLVT=1)
 
 # From the clock tree on, the flow times the functional and the shift paths
 # in one mode (both, in the SDC), and every stage reads the project's SDC with
