@@ -68,11 +68,11 @@ make_signoff_3      release 1.1, both  +17.2       0            +3.3      0     
                     levels and the                                                                              on the lane, the 1.0 top and the ECO'd
                     ECO from a clean                                                                            top in one make (2 h 46 min); figures
                     checkout                                                                                    equal to the recorded ones
-top_cts_8400_1      clock tree and     -43.8 (GR)  n/a          -2.8      0           n/a        n/a            landing buffers at the crossings
-                    global route                                (GR,                                            (FSED_CLOCK_LANDING=1) for the 952 ps
-                    (trial, no                                  before                                          grade: port skew at FF 26.1 to 21.0 ps
-                    repair), 952 ps                             repair)                                         (global route), 37.9 to 20.0 ps
-                                                                                                                (placement); not routed
+top_cts_8400_1      clock tree and     +29.0       n/a          +5.0      0           n/a        n/a            landing buffers at the crossings
+                    global route       (flow)                                                                   (FSED_CLOCK_LANDING=1) for the 952 ps
+                    (trial), 952 ps                                                                             grade: port skew at FF 26.1 to 21.2 ps
+                                                                                                                (global route), 37.9 to 20.0 ps
+                                                                                                                (placement); not routed in detail
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -7,11 +7,12 @@ routed. The clock tree stage was run twice on a copy of release 1.0's placed
 top, once with the release's hooks and once with ``FSED_CLOCK_LANDING=1``,
 with the flow's variables as ``make -n top-cts FSED_PERIOD=952`` prints them
 and ``FSED_PERIOD=952`` in the environment, at 4 threads. Each tree was then
-routed globally in a session of its own (pin access, then ``global_route``
-with the flow's layer settings and the lane master as RING, without repair)
-and its parasitics written as a SPEF. ``scripts/clock_skew.tcl`` read both
-trees at SS, TT and FF in ``func``, on the tree's own placement estimate and
-on the global-route SPEF.
+routed globally twice: in a session of its own (pin access, then
+``global_route`` with the flow's layer settings and the lane master as RING,
+without repair), and by the flow's global route stage with its repair, as
+``top-grt`` runs it, with a hook that also wrote the stage's parasitics as a
+SPEF. ``scripts/clock_skew.tcl`` read the trees at SS, TT and FF in
+``func``, on the tree's own placement estimate and on each SPEF.
 
 Cause
 -----
@@ -77,22 +78,38 @@ Results
 Figure (``func``, 952 ps)                      release 1.0 tree       landing buffers
 =============================================  =====================  =====================
 port skew, placement, SS/TT/FF                 35.6 / 37.3 / 37.9     21.1 / 20.3 / 20.0
-port skew, global route, SS/TT/FF              22.6 / 24.9 / 26.1     22.4 / 21.0 / 21.0
+port skew, own global route, SS/TT/FF          22.6 / 24.9 / 26.1     22.4 / 21.0 / 21.0
 insertion delay, placement, SS/TT/FF           500.6 / 374.6 / 303.5  502.2 / 374.5 / 302.5
-insertion delay, global route                  510.2 / 382.3 / 310.4  514.5 / 384.5 / 311.6
+insertion delay, own global route              510.2 / 382.3 / 310.4  514.5 / 384.5 / 311.6
 north, spine, south mean, placement, SS        524.0, 495.6, 486.3    518.3, 499.3, 486.3
-north, spine, south mean, global route, SS     523.9, 507.8, 496.0    529.7, 512.0, 496.6
-clock-pin slew at TT, placement, global route  26.5, 29.1             26.5, 29.1
+north, spine, south mean, own route, SS        523.9, 507.8, 496.0    529.7, 512.0, 496.6
+clock-pin slew at TT, placement, own route      26.5, 29.1             26.5, 29.1
 clock buffers                                  221                    231
 hold buffers of the stage's repair             390                    315
-hold at FF, placement, global route            +10.0, +1.3            +9.9, -2.8
-setup at SS, placement, global route           -10.8, -39.9           -12.9, -43.8
+hold at FF, placement, own route               +10.0, +1.3            +9.9, -2.8
+setup at SS, placement, own route               -10.8, -39.9           -12.9, -43.8
 =============================================  =====================  =====================
 
 Times are in ps. Hold and setup are the top's own paths before the repair at
 global route. The hold miss at FF is a scan link between neighbouring output
 registers in the north margin (``u_output.out0_data[108]`` to
-``out0_data[107]``), whose two leaf buffers now hang on one landing.
+``out0_data[107]``). The worst setup path at SS is a scan link into the
+input buffer (``u_input_buffer.entry_data[587]``) in both trees.
+
+The flow's global route stage, with its repair, gave:
+
+========================================  =====================  =====================
+Figure (``func``, 952 ps)                 release 1.0 tree       landing buffers
+========================================  =====================  =====================
+port skew, SS/TT/FF                       22.6 / 24.8 / 26.1     22.6 / 21.2 / 21.2
+insertion delay, SS/TT/FF                 510.5 / 382.4 / 310.6  515.5 / 385.4 / 312.4
+north, spine, south mean, SS              524.2, 508.1, 496.4    531.3, 512.9, 497.5
+clock-pin slew at TT                      29.0                   29.1
+hold at FF                                +4.3                   +4.7
+hold buffers added, endpoints under 5 ps  52, 80                 8, 8
+flow's own setup and hold (both modes)    +30.5, +4.9            +29.0, +5.0
+overflow                                  0                      0
+========================================  =====================  =====================
 
 These forms of the change were tried on the same placement, the last being
 the one kept (port skew at FF, ps):
@@ -122,7 +139,7 @@ Not checked
   check did not run on it. The target of 40 ps at every corner is met on both
   estimates but not shown on a routed tree.
 - The trial used release 1.0's netlist and placement, not the grade's.
-- The global route ran without the flow's repair and antenna steps, once for
-  each tree. Its layer choices change from run to run.
-- Hold after the flow's repair at global route and after the ECO was not
-  measured, nor the ``shift`` mode.
+- Each global route ran once for each tree. The router's layer choices
+  changed from run to run among the forms tried.
+- Hold after detailed routing and the ECO was not measured, nor the
+  ``shift`` mode.
