@@ -161,20 +161,14 @@ dict for {name driver} $branches {
 }
 
 # landing buffers
-# With FSED_CLOCK_LANDING = 1 a crossing branch ends at a landing buffer
-# placed among its far leaf buffers, so that the crossing wire drives one
-# input instead of those leaves and the margin's wire between them, whose
-# load on the wire's 1.25 kohm made up most of its delay. Near leaves of the
-# branch get a stage of their own beside the branch buffer, so that
-# every leaf keeps the extra stage of the other branches. A wider M7 wire
-# would not help at sign-off, since the extraction rules hold one M7 width
-# and give a wide wire the resistance of a narrow one.
-# A branch from the spine to a margin moves its buffer along the spine's
-# edge to stand below the landing, and both keep 10 um inside the width of
-# the lane under them, so that the crossing is one straight wire over the
-# lane. With the buffer left where the tree put it, part of the crossing ran
-# along the margin or up a channel on M5 (19 ohm/um, against 12.5 on M7),
-# and the trial tree read 10 ps more skew at FF.
+# With FSED_CLOCK_LANDING = 1 a crossing branch ends at a landing buffer among
+# its far leaf buffers, which is its extra stage, so that the long wire drives
+# one input instead of those leaves and the margin's wire. Its near leaves get
+# a stage beside the branch buffer. A branch from the spine to a margin moves
+# its buffer below the landing, 10 um inside the lane's width, because the
+# router otherwise ran part of the crossing along the margin or up a channel
+# on M5. A wider M7 wire is no help, since the extraction rules hold one M7
+# width and give a wide wire the resistance of a narrow one.
 if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
   set north_row [[$block findInst u_lane0] getBBox]
   set south_row [[$block findInst u_lane4] getBBox]
