@@ -28,18 +28,18 @@ the routed release).
 Change
 ------
 
-With ``FSED_CLOCK_LANDING=1`` the clock tree hook ends each crossing branch
-at a landing buffer (``BUFx12f``) among its far leaf buffers, so that the long
+With ``FSED_CLOCK_LANDING=1`` the clock tree hook ends each crossing branch at
+a landing buffer (``BUFx12f``) among its far leaf buffers, so that the long
 wire drives one input. The landing buffer is that branch's extra stage, and
 leaf buffers near the branch buffer get a stage of their own beside it. A
 branch from the spine to a margin moves its buffer along the spine's edge to
 stand below its landing, both at least 10 um inside the lane's width, so that
 the crossing is one straight wire. The two other crossing branches, which run
-along the spine to its west end, get a landing buffer in the same way. Without the setting the hook gives the
-release's database byte for byte: on the same placement the tree of the
-release's scripts and that of the changed ones have the same SHA-1
-(fc80c70a), and so do both on a top placed with the lane's stand-in outline
-(729a3d7e).
+along the spine to its west end, get a landing buffer in the same way. Without
+the setting the hook gives the release's database byte for byte: on the same
+placement the tree of the release's scripts and that of the changed ones have
+the same SHA-1 (fc80c70a), and so do both on a top placed with the lane's
+stand-in outline (729a3d7e).
 
 ::
 
