@@ -59,9 +59,57 @@ against release 1.0's 0.348% and 0.97%.
 
 The lane's ports are budgeted in the top's time. Release 1.0 gave the top
 400 ps of each input path (a register in the spine and up to 250 um of wire)
-and 500 ps of each output path (the output chains), the lane the rest. At
-952 ps the 48 ps are shared by the scale of the period, so that the top keeps
-381 ps of each input path and 476 ps of each output path, and the lane gets
-571 and 476 ps. The flat classes across the lane's edge are read at the grade
-top's global route and in flat timing of both routed levels (section
-Results).
+and 500 ps of each output path (the output chains), and the lane the rest. At
+952 ps the split was derived again from the slack that each side showed on
+the first grade build, whose lane was built with the split scaled by the
+period (381 and 476 ps):
+
+==========================================  ===============  =================
+Path class (SS, ``func``)                   Lane's own side  Top's side, after
+                                                             the tree
+==========================================  ===============  =================
+top to lane, read request (``rd_valid``,    +9.8, +12.5 ps   +96.9, +105.6 ps
+``rd_buf``)
+top to lane, other inputs                   +103 ps or more  +47.8 ps
+                                                             (``tw_valid``)
+lane to top (``st_buf``, ``st_done``,       +197 ps or more  -46.6 ps
+``rd_data``)
+==========================================  ===============  =================
+
+The lane's read-request inputs were its tightest paths, and the top had
+about 100 ps to spare on them, so the top's share of every input path drops
+to 360 ps and the lane gets 592 ps. The lane's outputs leave registers and
+need about 230 ps from the mean clock arrival, while the top's paths from
+them through the spine are the longest of the boundary, so the top keeps
+600 ps of each output path and the lane 352 ps. The budgets stand in the
+lane's SDC and in its sign-off configuration.
+
+Lane
+----
+
+The grade's lane has release 1.0's netlist: synthesis at 952 ps gives the
+same cells and nets as at 1000 ps, so the lane differs only by placement,
+tree, repair and routing. On the first build it met timing with +9.1 ps of
+setup and +6.2 ps of hold at sign-off, but VSS dropped by 0.438% of the 0.4%
+share at a ``BUFx12f`` branch buffer of the tree that stood at the end of a
+row against a macro's halo, 4 um from the nearest M5 strap. The lane's clock
+tree hook now stands the tree's root and branch buffers on the nearest M5
+strap away from the macros (``FSED_CLOCK_STRAPS = 1``), as it already did for
+the macros' own clock buffers.
+
+Clock tree of the top
+---------------------
+
+At 952 ps the port registers may spread by 47.6 ps, and release 1.0's tree
+measured 48.0 ps at FF. Each branch that crosses a lane to a margin now ends
+at a landing buffer among its far leaf buffers (``FSED_CLOCK_LANDING = 1``),
+so that the 100 um wire over the lane drives one input instead of up to 11
+leaf buffers and the margin's wire. The trial on release 1.0's placement
+(run record Top clock tree 8400 1) read 21.2 ps at FF after global routing,
+against 26.1 ps for release 1.0's tree, and 20.0 against 37.9 ps on placement
+estimates. A wider M7 wire was not used, since the kit's extraction rules hold
+M7 at one width and would give it the narrow wire's resistance.
+
+The top adds SLVT cells (``TOP_SLVT = 1``). After its first tree at 952 ps,
+with LVT and RVT alone, the top's paths from the lanes' outputs to the
+scoreboard missed by 46.6 ps.

@@ -28,6 +28,10 @@ in ASAP7 with OpenROAD-flow-scripts. The lanes stand in two rows of four
 around a central spine, in an outline of 425.142 by 267.03 um. Lanes route on
 M2 to M6, the top adds M7, and M8 and M9 carry power.
 
+Release 1.1 adds a corrected-read count by a functional ECO on the routed top
+of release 1.0. Release 1.2 is the DDR5-8400 speed grade, release 1.1's
+function closed again at 1.05 GHz on the same outlines and pins.
+
 .. toctree::
    :maxdepth: 2
 
@@ -40,4 +44,5 @@ M2 to M6, the top adds M7, and M8 and M9 carry power.
    ordering_model
    design_review
    eco
+   grade
    integration

@@ -48,7 +48,16 @@ foreach lane [$block getInsts] {
   $twin setPlacementStatus PLACED
   incr twins
 }
-foreach driver [lsort -unique $drivers] {
+# Handles sort by memory address, which moves with the environment's size,
+# and the order of removal decides which freed slots the later buffers take.
+# The speed grade removes the drivers by name so that its tree repeats in
+# any folder; releases 1.0 and 1.1 keep their order.
+if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
+  set drivers [lmap name [lsort -unique [lmap driver $drivers {$driver getName}]] {$block findInst $name}]
+} else {
+  set drivers [lsort -unique $drivers]
+}
+foreach driver $drivers {
   set net [[$driver findITerm Y] getNet]
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy $driver
