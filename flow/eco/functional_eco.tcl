@@ -285,7 +285,7 @@ proc eco_connect {name pin reference} {
   $iterm disconnect
   $iterm connect [find_net $reference]
   if {$old ne "NULL"} {
-    lappend reconnected $old
+    lappend reconnected [$old getName]
   }
 }
 
@@ -336,8 +336,14 @@ proc drop_dead {net} {
     }
   }
 }
-foreach net [lsort -unique $reconnected] {
-  drop_dead $net
+# By name: the handles sort by their memory address, which changes from one
+# session to the next, and the order in which the database frees objects
+# decides where it puts the repair's new cells and nets.
+foreach name [lsort -unique $reconnected] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    drop_dead $net
+  }
 }
 utl::info FLW 961 "functional_eco: [llength $removed] gates removed with the old cones"
 
