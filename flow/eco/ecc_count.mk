@@ -67,11 +67,16 @@ ECO_ROUND_MARGIN := 30
 # the release's top 1.6 ps below sign-off (0.9 for 2.5), and a margin of 1
 # left a new scan link at +1.4 ps at sign-off, under the release's +2.5
 ECO_HOLD_MARGIN := 3
+# 1 keeps other wires at the non-default spacing of held clock wires in the
+# ECO's routing sessions, and the mend writes the clock wires back with their
+# rule. Release 1.1 was built and signed off with 0, so it stays at 0 here;
+# the scripts' default is 1 (chapter Release 1.1 ECO, section Clock rules).
+ECO_CLOCK_RULES := 0
 
 $(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
 	  flow/eco/cone_patch.py flow/eco/instances.tcl scripts/scan_shift.py flow/eco/functional_eco.tcl \
-	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_SETUP_MARGIN)
+	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_RULES)
 
 # New cells are placed with every routed cell locked, the new flops join the
 # nearest leaf of their clock and the nearest chain, and only nets whose pins
@@ -88,7 +93,7 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
 	FUNCTIONAL_PATCH=$(ECO_CONES)/patch.tcl FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_drt.odb \
 	FUNCTIONAL_DRC=$(ECO_REPORTS)/functional_drc.rpt \
 	FUNCTIONAL_CELLS=$(ECO_REPORTS)/functional_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
-	FUNCTIONAL_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	FUNCTIONAL_SETUP_MARGIN=$(ECO_SETUP_MARGIN) FUNCTIONAL_CLOCK_RULES=$(ECO_CLOCK_RULES) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
 	FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	  $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/functional_eco.log 2>&1 \
@@ -126,7 +131,7 @@ $(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
 ECO_ROUNDS := 3
 $(ECO_STAMPS)/timing.in: FORCE $(ECO_STAMPS)/eco.done
 	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/functional_eco.tcl flow/fsed_lane/extract.tcl \
-	  -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_ROUND_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS)
+	  -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_ROUND_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_RULES)
 
 $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 	: > $(ECO_CONES)/no_patch.tcl
@@ -142,7 +147,7 @@ $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 	  FUNCTIONAL_SPEF=$(ECO_RESULTS)/5_5_timing_$$round.spef FUNCTIONAL_PATCH=$(ECO_CONES)/no_patch.tcl \
 	  FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_timing.odb FUNCTIONAL_DRC=$(ECO_REPORTS)/5_5_timing_$${round}_drc.rpt \
 	  FUNCTIONAL_CELLS=$(ECO_REPORTS)/5_5_timing_$${round}_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
-	  FUNCTIONAL_SETUP_MARGIN=$(ECO_ROUND_MARGIN) FUNCTIONAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  FUNCTIONAL_SETUP_MARGIN=$(ECO_ROUND_MARGIN) FUNCTIONAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FUNCTIONAL_CLOCK_RULES=$(ECO_CLOCK_RULES) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
 	  FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	    $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/5_5_timing_$$round.log 2>&1 \
@@ -157,11 +162,11 @@ $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 # only this view shows. It reads the rounds' database and writes the one
 # that fill and the final stages read.
 $(ECO_STAMPS)/mend.in: FORCE $(ECO_STAMPS)/timing.done
-	@$(STAMP) $@ $(ECO_STAMPS)/timing.in flow/eco/route_mend.tcl -- $(TOP_THREADS)
+	@$(STAMP) $@ $(ECO_STAMPS)/timing.in flow/eco/route_mend.tcl -- $(TOP_THREADS) $(ECO_CLOCK_RULES)
 
 $(ECO_STAMPS)/mend.done: $(ECO_STAMPS)/mend.in $(ECO_STAMPS)/timing.done
 	MEND_INPUT=$(ECO_RESULTS)/5_2_rounds.odb MEND_OUTPUT=$(ECO_RESULTS)/5_2_route.odb KIT_DIR=$(KIT_DIR) \
-	MEND_DRC=$(ECO_REPORTS)/5_5_mend_drc.rpt MEND_NETS=$(ECO_REPORTS)/5_5_mend_nets.txt \
+	MEND_DRC=$(ECO_REPORTS)/5_5_mend_drc.rpt MEND_NETS=$(ECO_REPORTS)/5_5_mend_nets.txt MEND_CLOCK_RULES=$(ECO_CLOCK_RULES) \
 	  $(ECO_OPENROAD) flow/eco/route_mend.tcl > $(ECO_LOGS)/5_5_mend.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_5_mend.log; exit 1; }
 	@grep -E 'FLW-098[0-2]' $(ECO_LOGS)/5_5_mend.log

@@ -52,6 +52,85 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+# Held wires of a net with a non-default rule, as obstructions that keep
+# other nets at the rule's spacing. The router sees a held net as special
+# wiring and applies no rule to it, so wires routed beside a held clock trunk
+# kept only the layer's own spacing. Each metal box of a path that carries
+# the rule gets a ring of obstructions as wide as the rule's extra spacing;
+# tapered paths, at the pins, keep the layer's spacing as the router left
+# them. The strips are no wider than the layer's minimum spacing, so they
+# take no wide-metal spacing.
+proc rule_keepout {block net wire} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set ruled 0
+  set after_point 0
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 {
+        set ruled 0
+        set after_point 0
+      }
+      11 {
+        set ruled 1
+      }
+      4 - 5 {
+        if {$after_point && $ruled} {
+          set shape [$wire getShape [$decoder getJunctionId]]
+          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          odb::delete_dbShape $shape
+        }
+        set after_point 1
+      }
+      6 - 7 {
+        if {$ruled} {
+          set shape [$wire getShape [$decoder getJunctionId]]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          odb::delete_dbShape $shape
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+              lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        }
+        set after_point 1
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  set keepout {}
+  foreach box $boxes {
+    lassign $box layer x1 y1 x2 y2
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      continue
+    }
+    set extra [expr {min([$layer_rule getSpacing] - [$layer getSpacing], [$layer getSpacing])}]
+    if {$extra <= 0} {
+      continue
+    }
+    foreach {sx1 sy1 sx2 sy2} [list \
+        [expr {$x1 - $extra}] $y2 [expr {$x2 + $extra}] [expr {$y2 + $extra}] \
+        [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] $y1 \
+        [expr {$x1 - $extra}] $y1 $x1 $y2 \
+        $x2 $y1 [expr {$x2 + $extra}] $y2] {
+      lappend keepout [odb::dbObstruction_create $block $layer $sx1 $sy1 $sx2 $sy2]
+    }
+  }
+  return $keepout
+}
+
 set areas {}
 proc add_area {x1 y1 x2 y2} {
   global areas
@@ -111,6 +190,8 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
     }
     close $source
   }
+  set keep_rules [expr {![info exists ::env(FUNCTIONAL_CLOCK_RULES)] || $::env(FUNCTIONAL_CLOCK_RULES)}]
+  set keepout {}
   set held {}
   set routed {}
   foreach net [$block getNets] {
@@ -135,6 +216,9 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
         [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
     }
+    if {$keep_rules} {
+      lappend keepout {*}[rule_keepout $block $net $wire]
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       odb::dbSBox_create $swire {*}$shape NONE
@@ -145,6 +229,7 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
     lappend held [list $net $wire $swire $guides]
   }
   utl::info FLW 972 "functional_eco: [llength $held] nets keep their wires, [llength $routed] go to the router"
+  utl::info FLW 977 "functional_eco: [llength $keepout] obstructions hold the rule spacing of held clock wires"
   detailed_route -no_pin_access -single_step_dr -output_drc $::env(FUNCTIONAL_DRC) -verbose 1
   foreach {offset marker_cost} {0 0 -2 8 -5 8} {
     drt::step_dr 7 $offset 3 8 $marker_cost 8 0.95 1 1
@@ -157,6 +242,9 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
     drt::step_dr 7 [lindex $offsets [expr {$pass % 7}]] 8 8 [expr {32 << min($pass / 7, 3)}] 16 0.95 0 0
   }
   drt::step_end
+  foreach obstruction $keepout {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach item $held {
     lassign $item net wire swire guides
     odb::dbSWire_destroy $swire

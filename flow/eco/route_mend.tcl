@@ -52,12 +52,22 @@ foreach net [$block getNets] {
 # double spacing of a clock net's rule, against supply rails or signals 18 to
 # 27 nm away on M1 and M2, where the layers' own minimum is 18 nm, and the
 # router moved clock trunks to mend them.
+# The router writes back every wire of a net without its rule as tapered, so
+# the wires of the clock nets are kept as copies and put back where the mend
+# left their shapes as they were.
+set keep_rules [expr {![info exists ::env(MEND_CLOCK_RULES)] || $::env(MEND_CLOCK_RULES)}]
 set rules {}
+set copies {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     lappend rules $net $rule
     $net setNonDefaultRule NULL
+    if {$keep_rules && [$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend copies $net $copy
+    }
   }
 }
 
@@ -80,6 +90,19 @@ set left [detailed_route_num_drvs]
 drt::step_end
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+set kept 0
+foreach {net copy} $copies {
+  if {[$net getWire] ne "NULL" && [wire_text $net] eq [dict get $before [$net getName]]} {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    incr kept
+  } else {
+    odb::dbWire_destroy $copy
+  }
+}
+if {$keep_rules} {
+  utl::info FLW 983 "route_mend: wires of $kept of [expr {[llength $rules] / 2}] clock nets kept with their rule"
 }
 
 set changed {}
