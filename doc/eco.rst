@@ -119,6 +119,53 @@ Results are in ``build/eco_ecc_count``. ``signoff/fsed_top_ecc_count.toml``
 signs off the result with the top's locked limits, its own targets and a
 ``[frozen]`` table against the release's routed database.
 
+Repeatability
+-------------
+
+The database reuses the slots of destroyed objects for the next objects
+created, the last one freed first. The order in which step 4 removes the
+dead gates therefore decides where the repair's new cells and nets stand in
+the database, and with it the order in which later steps visit them. The
+gates are removed net by net in the order of the nets' names. Until commit
+dcdb08d the nets were taken in the order of their Tcl handles, whose text
+holds the object's memory address. That order is the same from one run to
+the next in one folder, but it moves with the size of the environment (a
+longer checkout path, for example), so each build folder gave its own
+patched top (run record ECO ECC count 4).
+
+Clock rules
+-----------
+
+The 15 nets of the top's clock trunks (``clk``, ``apb_pclk``, ``clk_regs``,
+their first-level nets and the six ``delaynet_*_core_clk``) carry the tree's
+non-default rule, double spacing on every layer. A held net is special
+wiring in the router's view, and the router applies no rule to special
+wiring, so nets routed beside a held trunk are held only to the layer's own
+spacing. The mend takes the rules off, and the router then writes every
+wire of those nets back as tapered, with unchanged shapes.
+
+With ``ECO_CLOCK_RULES`` at 1, each held box of a trunk path that carries
+the rule is ringed by obstructions as wide as the rule's extra spacing while
+the changed nets are routed, and the mend puts the trunks' wires back with
+their rule wherever it left their shapes as they were. Tapered paths, at the
+pins, keep the layer's spacing as in release 1.0. The scripts'
+default is 1 (``ECO_CLOCK_RULES`` in ``flow/common/eco.tcl``,
+``FUNCTIONAL_CLOCK_RULES`` and ``MEND_CLOCK_RULES`` in the functional ECO).
+Release 1.1 was built and signed off without it, so ``flow/eco/ecc_count.mk``
+sets 0. The top's own ECO stage of release 1.0 routes 36 nets with the
+trunks held, and gives the same DEF and SPEF with the rule kept as without
+it, so release 1.0 is unchanged.
+
+``scripts/check_clock_spacing.tcl`` counts, by layer, the wires of nets that
+an ECO routed again (wires unlike those of the start database) inside a
+trunk's rule spacing, and fails on any:
+
+.. code-block:: sh
+
+   SPACING_DB=build/eco_ecc_count/results/5_2_route.odb \
+   SPACING_BASE_DB=build/fsed_top/results/5_2_route.odb \
+     openroad -exit -no_init scripts/check_clock_spacing.tcl
+
 Targets
 -------
 
@@ -146,6 +193,40 @@ Figure             Bound  Derivation
 placement and the clock tree. The removed gates and the added flops are listed
 under ``except`` with their reason: a removed cell breaks ``placement``, and an
 added flop is a new sink of the clock tree.
+
+Routed cells resized
+--------------------
+
+``[frozen]`` also counts routed cells of release 1.0 that the ECO gives
+another master (``cells_resized``, 34 on the recorded ECO'd top). It sets no
+bound on them, since a resized cell keeps its place and ``placement`` still
+holds. They come from the patch's repair on placement estimates (step 7) and
+from the timing rounds (step 10), which may resize any routed cell whose
+larger size overlaps no other routed cell. On the build of run record ECO
+ECC count 4 the patch's repair resized 31 routed cells, most of them from
+RVT to LVT:
+
+================================  =====  ==========================================================
+Routed cells                      Count  Release 1.0 path through them (setup slack in 1.0)
+================================  =====  ==========================================================
+``_23860_``, ``_23872_``          2      ``u_scoreboard.release_ptr`` to ``u_dispatch.bc_sel[0]``,
+                                         the release's worst path (+13.7 ps; +27.5 ps through
+                                         ``_23872_``)
+``_24051_``                       1      ``u_dispatch.bc_sel[4]`` to lane 4's ``bc_sel`` pin
+                                         (+342.7 ps)
+``_30214_``, ``_30215_``,         5      APB command decode in ``u_regs`` (``command_addr`` and
+``_30337_``, ``_30345_``,                ``command_wdata`` to ``ecc_flip``, ``irq_enable``,
+``_30561_``                              ``tw_data`` and ``response_data``, +346 to +737 ps)
+``place*`` buffers                23     lanes 0, 3 and 4's ``st_done`` and ``st_buf`` to the
+                                         scoreboard's ``err_ecc`` and ``err_stream`` registers
+                                         (+61.6 to +118.8 ps), which the new ``lane_set`` logic
+                                         also reads
+================================  =====  ==========================================================
+
+The release's worst path runs through two of them, and it reads +78.0 ps on
+the recorded ECO'd top where release 1.0 reads +13.7 ps. On another build of
+commit 3e076a7 on the same machine, the first timing round resized 20
+routed cells more and gave 4 of them their size back.
 
 Schedule
 --------

@@ -68,6 +68,10 @@ make_signoff_3      release 1.1, both  +17.2       0            +3.3      0     
                     levels and the                                                                              on the lane, the 1.0 top and the ECO'd
                     ECO from a clean                                                                            top in one make (2 h 46 min); figures
                     checkout                                                                                    equal to the recorded ones
+eco_ecc_count_4     release 1.1 ECO,   -233.2 to   n/a          n/a       n/a         4 markers  n/a            dead cones removed by net name, so two
+                    patch step in two  +25.2                                                                    build folders give the same patched
+                    folders            (estimate)                                                               database; held clock wires keep their
+                                                                                                                rule (off for 1.1 as built)
 top_cts_8400_1      clock tree and     +29.0       n/a          +5.0      0           n/a        n/a            landing buffers at the crossings
                     global route       (flow)                                                                   (FSED_CLOCK_LANDING=1) for the 952 ps
                     (trial), 952 ps                                                                             grade: port skew at FF 26.1 to 21.2 ps

@@ -45,10 +45,19 @@ ECO) adds 703 gates and 50 flops and removes 109 gates, repairs the patch on
 placement estimates and in three timing rounds on its extraction, and
 routes only changed nets with every other wire held; `[frozen]` passes 7 of
 7 with 839 cells added, 109 removed, none moved and 1,333 nets routed again,
-against goals of 880, 153, 0 and 1,720. The ECO's runs and causes are in
+against goals of 880, 153, 0 and 1,720, and counts 34 routed cells resized
+in place (no goal; chapter Release 1.1 ECO, section Routed cells resized). The ECO's runs and causes are in
 `runs/eco_ecc_count_2.rst` and `runs/eco_ecc_count_3.rst`. The 1.1 column
 below comes from `runs/make_signoff_3.rst` (commit 0b84374). `make
 signoff-1.0-top` signs off the 1.0 top alone.
+
+**Release 1.1's ECO'd top depends on the build folder** at commit 0b84374
+(`runs/eco_ecc_count_4.rst`): the patch removed the dead cones in an order
+that followed memory addresses, so each folder routed the patch in its own
+way. Commit dcdb08d fixes the order, and two folders then give the same
+patched database byte for byte. The fix changes the ECO'd top, so the
+figures of release 1.1 above come from a flow that no longer gives them, and
+its record and release run are to be made again on the corrected flow.
 
 | Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/make_signoff_3.rst`, commit 0b84374) | Run (release 1.0) |
 |---|---|---|---|---|---|
