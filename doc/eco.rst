@@ -202,31 +202,36 @@ another master (``cells_resized``, 34 on the recorded ECO'd top). It sets no
 bound on them, since a resized cell keeps its place and ``placement`` still
 holds. They come from the patch's repair on placement estimates (step 7) and
 from the timing rounds (step 10), which may resize any routed cell whose
-larger size overlaps no other routed cell. On the build of run record ECO
-ECC count 4 the patch's repair resized 31 routed cells, most of them from
-RVT to LVT:
+larger size overlaps no other routed cell. On a build of commit 3e076a7
+(run record ECO ECC count 4) the count was 34 as recorded: the patch's repair
+resized 31 cells, most of them from RVT to LVT, and the first two rounds 3
+more and one of the 31 again. The third round changed none of them.
 
 ================================  =====  ==========================================================
 Routed cells                      Count  Release 1.0 path through them (setup slack in 1.0)
 ================================  =====  ==========================================================
-``_23860_``, ``_23872_``          2      ``u_scoreboard.release_ptr`` to ``u_dispatch.bc_sel[0]``,
-                                         the release's worst path (+13.7 ps; +27.5 ps through
-                                         ``_23872_``)
-``_24051_``                       1      ``u_dispatch.bc_sel[4]`` to lane 4's ``bc_sel`` pin
+patch: ``_23860_``, ``_23872_``   2      ``u_scoreboard.release_ptr`` to ``u_dispatch.bc_sel[0]``
+                                         (+27.5 ps through ``_23872_``)
+rounds: ``_27569_``               1      ``u_scoreboard.release_ptr[1]`` to ``u_dispatch.bc_sel[0]``,
+                                         the release's worst path (+13.7 ps)
+rounds: ``_31754_``               1      ``u_scoreboard.pointer_hot[50]`` to ``rd_buf[10]`` (+22.4 ps)
+rounds: ``place10187``            1      ``u_scoreboard.rd_beat[7]`` to lane 7's ``rd_beat`` pin
+                                         (+30.6 ps)
+patch: ``_24051_``                1      ``u_dispatch.bc_sel[4]`` to lane 4's ``bc_sel`` pin
                                          (+342.7 ps)
-``_30214_``, ``_30215_``,         5      APB command decode in ``u_regs`` (``command_addr`` and
-``_30337_``, ``_30345_``,                ``command_wdata`` to ``ecc_flip``, ``irq_enable``,
-``_30561_``                              ``tw_data`` and ``response_data``, +346 to +737 ps)
-``place*`` buffers                23     lanes 0, 3 and 4's ``st_done`` and ``st_buf`` to the
+patch: ``_30214_``, ``_30215_``   5      APB command decode in ``u_regs`` (``command_addr`` and
+(again in the rounds),                   ``command_wdata`` to ``ecc_flip``, ``irq_enable``,
+``_30337_``, ``_30345_``,                ``tw_data`` and ``response_data``, +346 to +737 ps)
+``_30561_``
+patch: ``place*`` buffers         23     lanes 0, 3 and 4's ``st_done`` and ``st_buf`` to the
                                          scoreboard's ``err_ecc`` and ``err_stream`` registers
                                          (+61.6 to +118.8 ps), which the new ``lane_set`` logic
                                          also reads
 ================================  =====  ==========================================================
 
-The release's worst path runs through two of them, and it reads +78.0 ps on
-the recorded ECO'd top where release 1.0 reads +13.7 ps. On another build of
-commit 3e076a7 on the same machine, the first timing round resized 20
-routed cells more and gave 4 of them their size back.
+Three of them lie on the paths from ``release_ptr`` to ``bc_sel[0]``, one
+(``_27569_``) on the release's worst path itself, which reads +78.0 ps on
+the recorded ECO'd top where release 1.0 reads +13.7 ps.
 
 Schedule
 --------

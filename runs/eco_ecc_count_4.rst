@@ -109,6 +109,8 @@ Database (start)                            Nets routed      Wires inside the ru
 its global route (a start without wires)
 patch step of 3e076a7 (1.0's 5_2_route)     1,119            55 on M4 of 11 nets at 24 nm (rule 48),
                                                              1 on M3 at 18 nm (rule 36), FAIL
+patch step of 77c2fd2 with                  1,119            none, PASS
+``ECO_CLOCK_RULES=1`` (1.0's 5_2_route)
 ==========================================  ===============  ==========================================
 
 The second row is the check's own failing case: with the global route as its
@@ -116,17 +118,19 @@ start, every net of the release counts as routed again, and the release's
 own wires at the trunks' tapered pin stubs are found.
 
 In release 1.0's routed top, 130 of the 386 wire paths of the 15 nets are
-tapered and none of the nets wholly. The patch step's database has the same
-130 of 386, so the held-wire sessions keep the rule's marks, and the wholly
-tapered trunks of release 1.1's final DEF come from a later stage; the mend
-takes the rules off while the router passes over the whole top and the
-router writes back wires without them. The rounds and the mend were not run
-on these builds, so that stage is inferred and not shown.
+tapered and none of the nets wholly. The patch step's database and, on the
+third build, the database after the three rounds have the same 130 of 386,
+so the held-wire sessions keep the rule's marks. The wholly tapered trunks
+of release 1.1's final DEF therefore come from the mend, which takes the
+rules off while the router passes over the whole top. The mend's own output
+was not read on any of these builds.
 
 Commit 77c2fd2 rings each box of a held trunk path that carries the rule
 with obstructions as wide as the rule's extra spacing during the ECO's
 routing sessions, and has the mend put the trunks' wires back with their
-rule where their shapes did not change. ``flow/eco/ecc_count.mk`` sets
+rule where their shapes did not change. With ``ECO_CLOCK_RULES=1`` the patch
+step held the trunks by 1,492 obstructions, read the same slack, cells and
+nets as without them, and its router left 4 markers, as before. ``flow/eco/ecc_count.mk`` sets
 ``ECO_CLOCK_RULES`` to 0, which keeps release 1.1 as built, and the scripts'
 default is 1. Release 1.0's lane ECO stage routes nothing (0 nets to route
 again) and passes its database through. Its top's ECO stage adds 13 hold
@@ -134,10 +138,27 @@ buffers and routes 36 nets with every trunk held; run with the rule kept
 (1,492 obstructions) and without it, it gave the same DEF and the same SPEF
 but for its date line.
 
+Routed cells resized
+--------------------
+
+``[frozen]`` counted 34 resized routed cells on the recorded ECO'd top. On
+the third build the patch's repair gave 31 release cells another master
+(``FLW-0974``: 31 resized in place, 2 given their size back), the same 31 as
+in the second folder, and the rounds 3 more (``_27569_``, ``_31754_``,
+``place10187``) and ``_30215_`` again, 34 in all as recorded. The rounds'
+own counts (20, 4 and 2 resized in place) are mostly cells that the patch
+added. The cells and the release paths through them are tabled in chapter
+Release 1.1 ECO, section Routed cells resized. ``_27569_`` (``OR3x1`` to
+``OR3x2``) is on the release's worst path, ``release_ptr[1]`` to
+``bc_sel[0]``, and the patch's ``_23860_`` and ``_23872_`` on its
+neighbours from ``release_ptr[5]`` and ``release_ptr[0]``. The third round
+changed no release cell.
+
 Not run
 -------
 
 - The full ECO (the top's ECO stage, the rounds, the mend, fill and GDS) on
   the corrected flow in either folder, so the final DEF and netlist of two
   folders were not compared. Only the patch step was compared.
+- The mend's restoring of the trunks' rule, which runs only in the mend.
 - Sign-off of any of these builds.
