@@ -424,8 +424,8 @@ proc drop_dead {net} {
     }
   }
 }
-# By name: the handles sort by their memory address, which changes from one
-# session to the next, and the order in which the database frees objects
+# By name: the handles sort by their memory address, which moves with the
+# size of the environment, and the order in which the database frees objects
 # decides where it puts the repair's new cells and nets.
 foreach name [lsort -unique $reconnected] {
   set net [$block findNet $name]

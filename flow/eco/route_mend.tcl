@@ -52,9 +52,9 @@ foreach net [$block getNets] {
 # double spacing of a clock net's rule, against supply rails or signals 18 to
 # 27 nm away on M1 and M2, where the layers' own minimum is 18 nm, and the
 # router moved clock trunks to mend them.
-# The router writes back every wire of a net without its rule as tapered, so
-# the wires of the clock nets are kept as copies and put back where the mend
-# left their shapes as they were.
+# Release 1.1's trunks left this stage with every path tapered, where the
+# rounds had kept their rule, so the wires of the clock nets are kept as
+# copies and put back where the mend left their shapes as they were.
 set keep_rules [expr {![info exists ::env(MEND_CLOCK_RULES)] || $::env(MEND_CLOCK_RULES)}]
 set rules {}
 set copies {}
