@@ -62,7 +62,7 @@ an earlier net's cone, its name is no longer found, and it is skipped, as its
 cone is already gone.
 
 =================================  ==========================  ==========================
-Patch step (estimates, 8 threads)  second folder, 3e076a7      first folder, 71f937c
+Patch step (estimates, 8 threads)  second folder, 3e076a7      first folder, e67ca0e
 =================================  ==========================  ==========================
 setup before / after repair        -233.2 / +25.2 ps           -233.2 / +25.2 ps
 routed cells resized in place      31 (2 given their size      31 (2 given their size
@@ -74,7 +74,8 @@ routed DEF                         differs from the right      (reference)
                                    column in 36,147 lines
 =================================  ==========================  ==========================
 
-With the fix, the patch step of the second folder gave the same cell list,
+Both columns of commit e67ca0e ran with ``ECO_CLOCK_RULES`` at 0, as
+release 1.1 builds. With the fix, the patch step of the second folder gave the same cell list,
 DEF, netlist and even ``.odb`` file as the first folder's, byte for byte.
 
 A third build of commit 3e076a7 on the same machine, in another folder,
