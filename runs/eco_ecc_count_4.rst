@@ -74,7 +74,7 @@ routed DEF                         differs from the right      (reference)
                                    column in 36,147 lines
 =================================  ==========================  ==========================
 
-Both columns of commit e67ca0e ran with ``ECO_CLOCK_RULES`` at 0, as
+The corrected runs (commit e67ca0e) had ``ECO_CLOCK_RULES`` at 0, as
 release 1.1 builds. With the fix, the patch step of the second folder gave the same cell list,
 DEF, netlist and even ``.odb`` file as the first folder's, byte for byte.
 
