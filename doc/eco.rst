@@ -127,7 +127,7 @@ created, the last one freed first. The order in which step 4 removes the
 dead gates therefore decides where the repair's new cells and nets stand in
 the database, and with it the order in which later steps visit them. The
 gates are removed net by net in the order of the nets' names. Until commit
-71f937c the nets were taken in the order of their Tcl handles, whose text
+eb27a7c the nets were taken in the order of their Tcl handles, whose text
 holds the object's memory address. That order is the same from one run to
 the next in one folder, but it moves with the size of the environment (a
 longer checkout path, for example), so each build folder gave its own

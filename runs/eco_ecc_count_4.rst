@@ -57,12 +57,12 @@ would explain why two builds on one machine gave the same top.
 The fix
 -------
 
-Commit 71f937c takes the nets by name. Where a net is removed as part of
+Commit eb27a7c takes the nets by name. Where a net is removed as part of
 an earlier net's cone, its name is no longer found, and it is skipped, as its
 cone is already gone.
 
 =================================  ==========================  ==========================
-Patch step (estimates, 8 threads)  second folder, 3e076a7      first folder, e67ca0e
+Patch step (estimates, 8 threads)  second folder, 3e076a7      first folder, 1c1e52c
 =================================  ==========================  ==========================
 setup before / after repair        -233.2 / +25.2 ps           -233.2 / +25.2 ps
 routed cells resized in place      31 (2 given their size      31 (2 given their size
@@ -74,7 +74,7 @@ routed DEF                         differs from the right      (reference)
                                    column in 36,147 lines
 =================================  ==========================  ==========================
 
-The corrected runs (commit e67ca0e) had ``ECO_CLOCK_RULES`` at 0, as
+The corrected runs (commit 1c1e52c) had ``ECO_CLOCK_RULES`` at 0, as
 release 1.1 builds. With the fix, the patch step of the second folder gave the same cell list,
 DEF, netlist and even ``.odb`` file as the first folder's, byte for byte.
 
@@ -110,7 +110,7 @@ Database (start)                            Nets routed      Wires inside the ru
 its global route (a start without wires)
 patch step of 3e076a7 (1.0's 5_2_route)     1,119            55 on M4 of 11 nets at 24 nm (rule 48),
                                                              1 on M3 at 18 nm (rule 36), FAIL
-patch step of 9959d79 with                  1,119            none, PASS
+patch step of ae9687e with                  1,119            none, PASS
 ``ECO_CLOCK_RULES=1`` (1.0's 5_2_route)
 ==========================================  ===============  ==========================================
 
@@ -126,7 +126,7 @@ of release 1.1's final DEF therefore come from the mend, which takes the
 rules off while the router passes over the whole top. The mend's own output
 was not read on any of these builds.
 
-Commit 9959d79 rings each box of a held trunk path that carries the rule
+Commit ae9687e rings each box of a held trunk path that carries the rule
 with obstructions as wide as the rule's extra spacing during the ECO's
 routing sessions, and has the mend put the trunks' wires back with their
 rule where their shapes did not change. With ``ECO_CLOCK_RULES=1`` the patch

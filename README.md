@@ -54,7 +54,7 @@ signoff-1.0-top` signs off the 1.0 top alone.
 **Release 1.1's ECO'd top depends on the build folder** at commit 0b84374
 (`runs/eco_ecc_count_4.rst`): the patch removed the dead cones in an order
 that followed memory addresses, so each folder routed the patch in its own
-way. Commit 71f937c fixes the order, and two folders then give the same
+way. Commit eb27a7c fixes the order, and two folders then give the same
 patched database byte for byte. The fix changes the ECO'd top, so the
 figures of release 1.1 above come from a flow that no longer gives them, and
 its record and release run are to be made again on the corrected flow.
