@@ -121,14 +121,16 @@ foreach pin $::table_clock_pins {
 }
 
 # tree buffers on straps
-# With FSED_CLOCK_STRAPS = 1 the tree's root and branch buffers, which switch
-# every cycle and draw the most current, stand on the nearest M5 strap away
-# from the macros. At 952 ps a BUFx12f branch buffer at the end of a row
-# against a macro's halo, 4 um from a strap, dropped VSS by 0.438%.
+# With FSED_CLOCK_STRAPS = 1 the tree's root, branch and delay buffers, which
+# switch every cycle and draw the most current, stand on the nearest M5 strap
+# away from the macros. At 952 ps a BUFx12f branch buffer at the end of a row
+# against a macro's halo, 4 um from a strap, dropped VSS by 0.438%, and with
+# the branch buffers moved a delay buffer of the root there dropped VDD by
+# 0.406%.
 if {[info exists ::env(FSED_CLOCK_STRAPS)] && $::env(FSED_CLOCK_STRAPS)} {
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_(0|\d+_\d+_\d+)_} [$inst getName]]} {
+    if {![regexp {^(clkbuf_(0|\d+_\d+_\d+)_|delaybuf_)} [$inst getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -143,7 +145,7 @@ if {[info exists ::env(FSED_CLOCK_STRAPS)] && $::env(FSED_CLOCK_STRAPS)} {
     $inst setLocation [expr {$nearest - $width / 2}] $y
     incr moved
   }
-  utl::info FLW 913 "cts_post: $moved root and branch buffers of the tree moved onto M5 straps"
+  utl::info FLW 913 "cts_post: $moved root, branch and delay buffers of the tree moved onto M5 straps"
 }
 
 global_connect

@@ -270,6 +270,10 @@ foreach lane [$block getInsts] {
 global_connect
 utl::info FLW 944 "cts_post: $stages clock stages added, [dict size $crossing] of [dict size $branches] branches cross a lane"
 
+if {[llength $::slvt_held]} {
+  unset_dont_use $::slvt_held
+}
+
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again before timing repair.
 set ::clock_tree_built 1
