@@ -152,10 +152,13 @@ The test command, which `.ci/run` runs after installing what it uses:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-on both levels, `signoff run --only lock,design,bench` on release 1.1's patched
-RTL, the lane's flow through placement with its placement checks and
-floorplan and scan target checks, and `signoff run --early` on the placed lane
-and on the top's synthesized netlist. A clean run takes about 20 minutes.
+on both levels of release 1.0, `signoff run --only lock,design,bench` on
+release 1.1's patched RTL and on both levels of the DDR5-8400 grade, the
+grade lane's flow through placement with its placement checks and floorplan
+and scan target checks, `signoff run --early` on the placed grade lane and on
+the synthesized netlists of the grade's top and of the 1.0 top, and the
+withdrawn-macro check on every netlist built. A clean run takes about 20
+minutes.
 
 Weaknesses known from the tests are the mutant survivors listed above. The
 bench's twelve runs simulate about 336 us, about 32 to 38 s on a loaded
@@ -166,7 +169,9 @@ of about 9). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | release 1.1: both levels from RTL to GDS, the ECO on the top's routed database, `signoff run` on the lane, the 1.0 top and the ECO'd top (`SIGNOFF_FLAGS=--release` for a release), the own checks of the lane and of the ECO'd top, and the hand-off of 1.1; logs in `build/logs` (schedule in the chapter Release 1.1 ECO) |
+| `make signoff` | release 1.2, the DDR5-8400 grade: its lane and top from RTL to GDS, `signoff run` on `fsed_lane_8400` and `fsed_top_8400` (`SIGNOFF_FLAGS=--release` for a release), their own checks and the grade's hand-off; logs in `build/logs` (schedule in the chapter Speed grade DDR5-8400) |
+| `make grade-TARGET` | a target of the lane or top flow with the grade's settings, in `build/fsed_lane_8400` and `build/fsed_top_8400` (for example `make grade-lane-place`); `make grade-own-lane`, `grade-own-top`, `grade-handoff` and `bench-grade` are the grade's own checks, hand-off and bench |
+| `make signoff-1.1` | release 1.1: both levels from RTL to GDS, the ECO on the top's routed database, `signoff run` on the lane, the 1.0 top and the ECO'd top (`SIGNOFF_FLAGS=--release` for a release), the own checks of the lane and of the ECO'd top, and the hand-off of 1.1; logs in `build/logs` (schedule in the chapter Release 1.1 ECO) |
 | `make eco-ecc-count` | the ECO of release 1.1 on the routed top: patched sources, synthesis, cone patch, placement, clock and scan, repair on estimates, route of the changed nets, the top's ECO stage as extraction and report only, three timing rounds on the extraction, a mend pass over the whole top, fill and GDS, in `build/eco_ecc_count` |
 | `make eco-ecc-count-checks`, `eco-ecc-count-handoff` | the own checks of the ECO'd top (targets, scan shift, four-state reset, flat timing), and the hand-off views of 1.1 |
 | `make signoff-1.0-top`, `bench-eco` | `signoff run` on the 1.0 top alone; the bench of release 1.1 on the patched RTL |
