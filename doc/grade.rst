@@ -113,3 +113,29 @@ M7 at one width and would give it the narrow wire's resistance.
 The top adds SLVT cells (``TOP_SLVT = 1``). After its first tree at 952 ps,
 with LVT and RVT alone, the top's paths from the lanes' outputs to the
 scoreboard missed by 46.6 ps.
+
+Schedule
+--------
+
+``make signoff`` builds release 1.2 from a clean checkout. Its lane starts
+at once and its top as soon as the lane's views exist. The plan below takes
+the stage times of release 1.1's run (run record Make signoff 3) for the
+stages that the grade repeats, and the times of the grade's own builds in
+this release for the rest:
+
+========================  =========  =============================================================
+Step                      Time       Beside it
+========================  =========  =============================================================
+lane to its views         42 min     nothing that needs a layout
+top to its GDS            56 min     the lane's sign-off (6 jobs, 13 min), then the lane's own
+                                     checks (5 min)
+top's sign-off            35 min     the top's own checks (18 min), then the hand-off (4
+                                     threads, 14 min)
+========================  =========  =============================================================
+
+The steps in the first column run one after the other, about 2 h 15 min on
+the machine of run record Make signoff 3. On a machine of the same kind that
+ran 2.3 times slower, the same steps take about 5 h 10 min, within the aim of
+about 5.5 hours. Release 1.1 is no longer part of ``make signoff``; ``make
+signoff-1.1`` builds it with its own schedule (chapter Release 1.1 ECO,
+section Schedule).

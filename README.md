@@ -1,7 +1,7 @@
 # Dhule-FSED
 
 Dhule-FSED is the inline entropy decoder of one DDR5-8000 channel of a CXL
-memory-expansion controller. Compressed 64-byte lines arrive from the memory
+memory-expansion controller, and from release 1.2 of a DDR5-8400 channel. Compressed 64-byte lines arrive from the memory
 controller's read path in one or two 256-bit beats; eight decode lanes
 (`fsed_lane`) decode them with tANS tables held in SEC-DED protected SRAM, and
 the top (`fsed_top`) returns them in tag order on two credited 256-bit output
@@ -9,7 +9,9 @@ channels. Firmware writes the tables over APB3, and from release 1.1 reads
 a count of corrected table reads (`ECC_COUNT`), added as a functional ECO on
 the routed top of release 1.0. The block runs at 1.0 GHz on
 ASAP7 with 64 `fakeram7_256x32` macros (eight per lane) and is built with
-OpenROAD-flow-scripts. The specification is in `doc/` (start at
+OpenROAD-flow-scripts. Release 1.2, the DDR5-8400 speed grade, is release
+1.1's function built again as a base layout at 1.05 GHz (952 ps) on the same
+outlines, pins and grid (chapter Speed grade DDR5-8400). The specification is in `doc/` (start at
 `doc/index.rst`).
 
 ![Top after routing](runs/top_release_1.png)
@@ -59,6 +61,32 @@ patched database byte for byte. The fix changes the ECO'd top, so the
 figures of release 1.1 above come from a flow that no longer gives them, and
 its record and release run are to be made again on the corrected flow.
 
+**Release 1.2 (the DDR5-8400 speed grade, 952 ps) is not signed off.** Its
+flow, configurations (`fsed_lane_8400`, `fsed_top_8400`), own checks and
+hand-off are in place, and `make signoff` builds it; the release run has not
+been made. State on the builds of this work (run records Lane 8400 1 and Top
+clock tree 8400 1, chapter Speed grade DDR5-8400):
+
+- Lane: the grade's netlist is release 1.0's; on the frozen outline its
+  starting utilization is 56.00%. Its port budgets were derived again (the
+  top keeps 360 ps of each input path and 600 ps of each output path). The
+  second build met every check of `signoff run` but the drop (VDD 0.406% of
+  0.4%, at a delay buffer of the tree by a macro halo), with setup +20.4 ps
+  and hold +4.2 ps at FF (release 1.0: +5.8 ps). The third build, with the
+  tree's delay buffers also on straps, is the one the grade's record run
+  reads (below).
+- Top: with SLVT (5.8% of the top's cells) and landing buffers at the
+  clock's lane crossings, the first top at 952 ps, built on the second
+  lane's views, read +25.8 ps of setup and -4.7 ps of hold after global
+  routing (flow's figures, before detailed routing). Its routed, extracted
+  figures, port skew after routing and sign-off are not yet known.
+- Bench on the grade's RTL: 4.714 cycles a line and latency 42. The test
+  `ecc_count` fails at 952 ps: its read probes count core cycles from an
+  APB clock edge, whose phase moves at a clock ratio of 10.504, so the two
+  searches end 2 cycles apart instead of 1 (it passes at 1.0 and 1.25 ns).
+  It stays in and is listed in `signoff/pending`, so the grade top can reach
+  SIGNOFF OPEN, not PASS, with the locked bench.
+
 | Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/make_signoff_3.rst`, commit 0b84374) | Run (release 1.0) |
 |---|---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
@@ -107,13 +135,18 @@ is `runs/runs.rst`.
   LEF and Liberty views equal byte for byte those of another build of the
   same sources (the GDS differs only in its header dates); they were not
   compared with the files of release 1.0's own build, which is gone.
-- The margin trial of run record ECO ECC count 2 (section Trial), in a
-  folder of its own, gave a patched database that differs from that of the
-  two later builds (its first timing round read -34.2 ps where they read
-  -30.8, and it added 835 cells where they added 839); those two builds,
-  in two build folders, gave the same patched database and final DEF byte
-  for byte (`runs/make_signoff_3.rst`). The cause of the trial's difference
-  was not looked for.
+- The margin trial of run record ECO ECC count 2 and the review's build
+  differed from the record because the ECO removed dead cones in an order
+  that followed memory addresses (run record ECO ECC count 4). The fix
+  changes release 1.1's ECO'd top, whose record and release run are to be
+  made again on the corrected flow; the fixed ECO was compared in two
+  folders only up to the patched database, not to the final DEF.
+- The grade's flow was made to repeat in any build folder where a cause was
+  found (lane clock drivers removed by name, netlist source paths by
+  checkout path), but its record and release builds have not yet been
+  compared.
+- Release 1.0's own top flow still removes its lane clock drivers in the
+  order of their handles (left so that 1.0 builds as before).
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
