@@ -65,3 +65,27 @@ Build 3: delay buffers on straps too
 ------------------------------------
 
 From the tree, with the root's delay buffers moved onto straps as well.
+The tree moved 158 root, branch and delay buffers onto straps. Global
+routing read +25.3 ps and no overflow, detailed routing 0 markers, and the
+ECO stage (with the clock-rule keep-out of the chapter Release 1.1 ECO)
+found nothing to repair (+18.0 ps setup, +5.6 ps hold in its view).
+``signoff run signoff/fsed_lane_8400.toml --record -j 6`` gave **SIGNOFF
+PASS** (28 passed), and its figures are the rows of ``fsed_lane_8400`` in
+``runs/signoff.csv``.
+
+==============================  ============  ============  ============
+Figure (sign-off)               build 1       build 2       build 3
+==============================  ============  ============  ============
+setup WNS, SS                   +9.1 ps       +20.4 ps      +9.5 ps
+hold WNS, FF                    +6.2 ps       +4.2 ps       +5.6 ps
+static drop                     VSS 0.438%    VDD 0.406%    both rails
+                                (fail)        (fail)        under 0.4%
+power (workload)                40.2 mW       40.1 mW       40.2 mW
+cell area                       2,756.3 um2   2,751.2 um2   2,749.2 um2
+wire length                     125,680 um    125,898 um    125,900 um
+==============================  ============  ============  ============
+
+Hold at FF is 0.2 ps under release 1.0's +5.8 ps. Flat timing of the grade's
+two levels, which judges hold inside the lane as the top sees it, has not
+run, because no grade top is routed yet. The drop per rail was not copied
+from the report here.

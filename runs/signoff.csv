@@ -15,6 +15,22 @@ fsed_lane,setup_slack_ns,0.00529
 fsed_lane,synth_cells,12321
 fsed_lane,timed_endpoints,15802
 fsed_lane,wire_length_um,124930
+fsed_lane_8400,bench_cycles_per_line,4.714
+fsed_lane_8400,bench_latency_cycles,42
+fsed_lane_8400,bench_workload_end_ns,43633
+fsed_lane_8400,bench_workload_start_ns,34653
+fsed_lane_8400,cell_area_um2,2749.19
+fsed_lane_8400,core_area_um2,9041.82
+fsed_lane_8400,die_area_um2,9457.29
+fsed_lane_8400,excepted_endpoints,0
+fsed_lane_8400,exceptions,2
+fsed_lane_8400,hold_slack_ns,0.005629
+fsed_lane_8400,period_ns,0.952
+fsed_lane_8400,power_mw,40.1518
+fsed_lane_8400,setup_slack_ns,0.009455
+fsed_lane_8400,synth_cells,12321
+fsed_lane_8400,timed_endpoints,15802
+fsed_lane_8400,wire_length_um,125902
 fsed_top,bench_cycles_per_line,4.775
 fsed_top,bench_latency_cycles,42
 fsed_top,bench_workload_end_ns,44208

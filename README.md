@@ -73,8 +73,10 @@ clock tree 8400 1, chapter Speed grade DDR5-8400):
   second build met every check of `signoff run` but the drop (VDD 0.406% of
   0.4%, at a delay buffer of the tree by a macro halo), with setup +20.4 ps
   and hold +4.2 ps at FF (release 1.0: +5.8 ps). The third build, with the
-  tree's delay buffers also on straps, is the one the grade's record run
-  reads (below).
+  tree's delay buffers also on straps, gave **SIGNOFF PASS** on
+  `fsed_lane_8400` (28 passed, `--record`, rows in `runs/signoff.csv`):
+  setup +9.5 ps, hold +5.6 ps at FF, both rails under the 0.4% share,
+  40.2 mW (run record Lane 8400 1). The top was not yet built on it.
 - Top: with SLVT (5.8% of the top's cells) and landing buffers at the
   clock's lane crossings, the first top at 952 ps, built on the second
   lane's views, read +25.8 ps of setup and -4.7 ps of hold after global
@@ -147,6 +149,11 @@ is `runs/runs.rst`.
   compared.
 - Release 1.0's own top flow still removes its lane clock drivers in the
   order of their handles (left so that 1.0 builds as before).
+- The clock-rule keep-out of held trunks stands twice, in
+  `flow/common/eco.tcl` and `flow/eco/functional_eco.tcl` (about 70 lines),
+  and `scripts/check_clock_spacing.tcl` repeats their wire-reading loops;
+  they are to be shared in one file once an ECO run can show that the
+  shared copy gives the same result.
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
