@@ -138,7 +138,8 @@ MHz. The two are asynchronous and need no phase relation. In scan shift both
 run at 100 MHz. ``clk`` enters in the middle of the south edge and
 ``apb_pclk`` at the west end of the spine (section Pins). Both clocks must
 run while a reset is asserted, because the resets in the block act on clock
-edges.
+edges. ``apb_pclk`` may stop while no transfer is in flight and neither reset is
+asserted; ``irq`` is then not updated until it runs again.
 
 The port budgets count from the mean clock arrival at the top's own
 registers, so the chip's clock tree must deliver ``clk`` to the pin earlier
@@ -274,7 +275,8 @@ west edge, numbered as in the chapter Interface. Chains 0 to 70 are clocked by
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz,
 and both reset ports are held high, because ``test_mode`` makes them act
 directly. In functional mode both are tied to 0 and all ``scan_out`` pins are
-low.
+low. A shift can overwrite table entries, so firmware loads both sets again after
+scan test.
 
 Power and layers
 ----------------

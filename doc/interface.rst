@@ -90,8 +90,8 @@ The sender may send a line with tag ``t`` only while
 it has seen since ``in_active`` rose, and only after the previous line with tag
 ``t`` has been released, which the sender sees as ``in_release`` stepping past
 ``t``. ``in_release`` only moves forward while the core domain is out of reset,
-so a value a few cycles old is safe. A line that breaks this rule is a tag
-error.
+so a value a few cycles old is safe. A line that breaks this rule may be
+dropped as a tag error.
 
 ``in_active`` is low while the core domain is in reset and rises in the first
 cycle in which beats can be taken. While it is low the sender may drop
@@ -113,7 +113,8 @@ tag outside the window, or in use      tag error: every beat of the line is take
                                        ``STATUS.TAG_ERR`` is set, no output is produced
 ``in_len`` is 0 or above 64            the line is decoded and released with ``err``
 ``in_len`` above 32, one beat          the line is decoded and released with ``err``
-``in_len`` at most 32, two beats       the second beat is ignored, the line is released with ``err``
+``in_len`` at most 32, two beats       the second beat is taken and ignored, and the line is released
+                                       with ``err`` after it
 =====================================  =========================================================
 
 A line released with ``err`` has both beats with ``outN_err`` high, and their
@@ -166,8 +167,9 @@ two lines to release from one lane                             the second waits 
 both channels in one cycle                                     allowed, from two different lanes
 a line at the input during core reset                          ``in_ready`` is low; a partial line is abandoned
 APB transfer while the core domain is in reset                 completes at once with ``apb_pslverr``, no effect
-APB transfer in flight when the core reset arrives             completes with ``apb_pslverr``; it may or may not have
-                                                               been carried out
+APB transfer in flight when the core reset arrives             completes with ``apb_pslverr``, or with OKAY if the core
+                                                               carried it out before its reset took effect; after
+                                                               ``apb_pslverr`` it may or may not have been carried out
 APB reset during a transfer                                    the transfer is abandoned; a table write not yet carried out
                                                                is cancelled; the first transfer after reset is carried
                                                                out once, with its own address and data
@@ -323,7 +325,8 @@ domain through a synchronizer, so after ``rst_n`` rises transfers still
 complete with ``apb_pslverr`` for up to 4 ``apb_pclk`` cycles. The first
 transfer that starts after that, and the first transfer after ``apb_presetn``
 rises, are carried out normally, and so is the first beat offered after
-``in_active`` rises.
+``in_active`` rises. A transfer still waiting when the bridge leaves its reset
+is the first transfer after it.
 
 Modes
 -----
