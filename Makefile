@@ -84,8 +84,8 @@ signoff:
 # top, the project's own checks of the lane and of the ECO'd top, and the
 # hand-off views of 1.1. The top is made in a make of its own, which finds the
 # lane's views. Beside the top's flow run the lane's sign-off and then its own
-# checks (8 + 6 threads), beside the ECO the top's fill and GDS and then the
-# 1.0 top's sign-off (8 + 6), and beside the ECO'd top's sign-off its own
+# checks (8 + 6 threads), beside the ECO the top's fill and GDS, then the
+# 1.0 top's sign-off (8 + 6) and its clock-path slew, and beside the ECO'd top's sign-off its own
 # checks and then the hand-off (8 + 4) (chapter Release 1.1 ECO, section
 # Schedule). Each writes its own log, printed once it ends. Every step runs,
 # and the target fails if any failed. SIGNOFF_FLAGS goes to every sign-off
@@ -101,8 +101,9 @@ signoff-1.1:
 	  lane=$$?; $(MAKE) own-checks OWN_CHECKS="$(LANE_OWN_CHECKS)" > build/logs/own_checks_lane.log 2>&1 \
 	  && exit $$lane; exit 1; } & lane=$$!; \
 	$(MAKE) top-eco || { wait $$lane; cat build/logs/signoff_lane.log build/logs/own_checks_lane.log; exit 1; }; \
-	{ $(MAKE) top-final > build/logs/top_final.log 2>&1 \
-	  && signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1; } & top=$$!; \
+	{ $(MAKE) top-final > build/logs/top_final.log 2>&1 || exit 1; \
+	  signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) > build/logs/signoff_top.log 2>&1; top=$$?; \
+	  $(MAKE) --no-print-directory clock-slew >> build/logs/signoff_top.log 2>&1 && exit $$top; exit 1; } & top=$$!; \
 	$(MAKE) eco-ecc-count > build/logs/eco_ecc_count.log 2>&1; eco=$$?; \
 	cat build/logs/eco_ecc_count.log; \
 	wait $$lane || status=1; \
@@ -117,9 +118,12 @@ signoff-1.1:
 	  build/logs/own_checks_eco.log build/logs/handoff.log; \
 	exit $$status
 
-# sign-off of the 1.0 top alone, on the same build
+# sign-off of the 1.0 top alone, on the same build, and its clock-path slew
 signoff-1.0-top: top-final
-	signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS)
+	@status=0; \
+	signoff run signoff/fsed_top.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory clock-slew || status=1; \
+	exit $$status
 
 # each runs, and the target fails if any failed
 OWN_CHECKS = lane-checks withdrawn top-bumps top-targets scan-shift four-state flat-timing

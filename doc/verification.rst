@@ -423,6 +423,14 @@ flat timing                   OpenSTA on both levels' final netlists with one fl
                               clock arrival over the lanes' registers as well would move them. Every
                               class must meet timing and agree with the level's own worst slack within
                               5 ps inside a level and 10 ps across a lane's edge.
+clock-path slew               OpenSTA on both levels' final netlists with the flat SPEF of the flat
+                              timing check, at SS, TT and FF in ``func`` and ``shift``: the slew at
+                              every pin of both clock trees (buffer and inverter pins, clock gates,
+                              any multiplexer, the clock pins of registers and macros, and the lanes'
+                              own trees behind their clock pins), each against the SDC's
+                              ``set_max_transition -clock_path``. It names the worst pin of each
+                              clock, corner and mode and fails, naming the pins, where one is over
+                              (``make clock-slew``; ``SLEW_TOP`` names the ECO'd top).
 bump sites                    The feed points in the top's sign-off configuration are those that
                               ``scripts/bump_sites.tcl`` finds where the bump pads of the chapter
                               Floorplan, section Bumps, overlap the top's M9 straps.

@@ -66,6 +66,7 @@ grade-own-top: $(GRADE_STAMPS)/src.done build/kit/asap7.done
 	$(FOUR_STATE) top --source netlist --netlist $(GRADE_TOP_RESULTS)/1_synth.v --netlist $(GRADE_LANE_RESULTS)/1_synth.v \
 	  --out $(GRADE_OWN)/four_state_top_netlist || status=1; \
 	$(GRADE_MAKE) flat-timing FLAT_DIR=$(GRADE_OWN)/flat || status=1; \
+	$(GRADE_MAKE) clock-slew SLEW_DIR=$(GRADE_OWN)/clock_slew || status=1; \
 	exit $$status
 
 # hand-off views of the grade, whose top must have release 1.1's pins

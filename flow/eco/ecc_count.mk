@@ -194,6 +194,7 @@ eco-ecc-count-checks:
 	  --out $(ECO_OWN)/four_state_top_netlist || status=1; \
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_OWN)/flat \
 	  FLAT_ARGS="--top-netlist $(ECO_RESULTS)/6_final.v --top-spef $(ECO_RESULTS)/6_final.spef" || status=1; \
+	$(MAKE) --no-print-directory clock-slew SLEW_TOP=$(ECO_RESULTS) SLEW_DIR=$(ECO_OWN)/clock_slew || status=1; \
 	exit $$status
 
 # hand-off views of release 1.1: the ECO'd top with the lanes of the release
