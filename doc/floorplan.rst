@@ -350,33 +350,41 @@ Clock
 -----
 
 ``clk`` enters at the middle of the south edge, in the channel between lanes 5
-and 6. Its trunk runs up that channel, on M7 with repeaters in the channel
-where needed, for about 137 um to the middle of the spine. From there a
-balanced tree reaches the eight lane clock pins, which stand in the middle of
-each lane's pin edge, and the spine's registers. The tree delivers each lane
-pin earlier than the top's registers by the lane's insertion delay, taken from
-the lane's timing view, so that the registers of both levels are clocked
-together. Flat timing of both levels checks this. Every register of the top
-hangs on a leaf buffer of the tree. A register that the tree builder leaves
-alone on a branch of the H-tree, with a long wire and an early edge, is moved
-to the nearest leaf buffer of its clock after the tree is built. The
-branches that reach the north margin cross a lane on one unbuffered wire of
-about 100 um, since the north channels have no rows. Every branch that does
-not, and every lane clock pin, gets one more buffer stage to match.
+and 6, where a buffer stands beside the pin. Its trunk runs up that channel,
+on M7 with repeaters in the channel where needed, for about 137 um to the
+middle of the spine. The tree delivers each lane pin earlier than the top's
+registers by the lane's insertion delay, taken from the lane's timing view,
+so that the registers of both levels are clocked together. Flat timing of
+both levels checks this. The SDC limits the slew on clock paths to 60 ps at
+every corner, and the tree is built to that limit at SS.
 
-The DDR5-8400 grade builds its tree with the setting ``FSED_CLOCK_LANDING =
-1``, because at 952 ps the port-register skew must stay within 47.6 ps. Each
-branch counted as crossing (one with a leaf buffer 60 um or more
-from its branch buffer) then ends at a landing buffer placed among its far
-leaf buffers, so that the long wire drives one buffer input instead of those
-leaves and the margin's wire between them. The landing buffer is that
-branch's extra stage, and leaf buffers of the branch that stand near it get
-a stage of their own beside the branch buffer. Where the branch runs from
-the spine to a margin, the branch buffer moves along the spine's edge to
-stand below its landing, and both keep 10 um inside the width of the lane
-under them, so that the crossing is one straight wire over the lane and not
-a wire along the margin or up a channel on M5. A wider M7 wire is not used, since the extraction
-rules hold one M7 width and give a wide wire the resistance of a narrow one.
+The lanes' clock runs in the spine with no wire much longer than half a
+lane's width. Each column of lanes (a north lane and the south lane below it)
+has a pair buffer in the middle of the spine, which drives both lanes' clock
+pins, 27 um away. One buffer for each half of the die stands midway between
+its two columns and drives their pair buffers, and a repeater midway between
+it and the tree's root feeds it.
+
+Every register of the top hangs on a leaf buffer of the tree. A register that
+the tree builder leaves alone on a branch of the H-tree, with a long wire and
+an early edge, is moved to the nearest leaf buffer of its clock after the
+tree is built. The branches that reach the north margin cross a lane on one
+wire of about 105 um, since no buffer can stand over a lane and the north
+channels have no rows. Each branch counted as crossing (one with a leaf
+buffer 60 um or more from its branch buffer) ends at a landing buffer placed
+among its far leaf buffers, so that the long wire drives one buffer input
+instead of those leaves and the margin's wire between them. The landing
+buffer is that branch's extra stage, and leaf buffers of the branch that
+stand near it get a stage of their own beside the branch buffer; every
+branch that does not cross gets one more stage to match. Where the branch
+runs from the spine to a margin, the branch buffer (a BUFx24) moves along the
+spine's edge to stand below its landing, and both keep 10 um inside the width
+of the lane under them, so that the crossing is one straight wire over the
+lane and not a wire along the margin or up a channel on M5. A wider M7 wire
+is not used, since the extraction rules hold one M7 width and give a wide
+wire the resistance of a narrow one. Last, any tree buffer whose net reads
+more than 45 ps at a sink at SS on placement estimates takes the next larger
+size, up to BUFx24.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register

@@ -77,6 +77,10 @@ top_cts_8400_1      clock tree and     +29.0       n/a          +5.0      0     
                     (trial), 952 ps                                                                             grade: port skew at FF 26.1 to 21.2 ps
                                                                                                                 (global route), 37.9 to 20.0 ps
                                                                                                                 (placement); not routed in detail
+clock_slew_1        detailed route     n/a         n/a          n/a       n/a         n/a        n/a            own clock-path slew check: release 1.0's
+                    (1.0 top, tree                                                                              tree 187.5 ps at SS at a leaf input; the
+                    of attempt 1)                                                                               new tree 115.8 ps, only 4 crossing wires
+                                                                                                                over 60 ps
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -1,71 +1,112 @@
 # lane clocks
-# The tree builder hangs two or four lanes on one buffer, whose wires then run
-# up to 200 um. Inside a lane the clock pin feeds two cells, so the common
-# point of the lane's own paths lay at that buffer and the long wire was
-# derated apart for launch and capture (about 12 ps of hold at FF in flat
-# timing). Each lane gets a twin of that buffer, fed from the same net and
-# placed by its clock pin.
+# The tree builder hangs four lanes on one buffer, whose wire then ran 125 um
+# along the spine to the farthest lane: on global-route parasitics the
+# farthest lane stage's input read 237 ps of slew at SS, where the SDC limits
+# the clock path to 60 ps. The lanes' clock is laid out again in the spine,
+# with no wire much longer than half a lane's width. Each column of lanes (a
+# north lane and the south lane below it) gets a pair buffer in the middle of
+# the spine, which drives both lanes' clock pins. The tree builder's buffer
+# of each half of the die moves midway between its two columns and drives
+# their pair buffers, and a repeater midway between it and the root feeds it.
+# The lanes keep three buffers below the root, as before (the buffer of the
+# half, a stage and a twin by the pin). A pair buffer stands 27 um from each
+# of its lanes' pins, so the lanes' own paths part within that wire (the
+# twin by the pin was added because a wire of up to 200 um between them gave
+# about 12 ps of hold pessimism at FF in flat timing).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set twins 0
-set drivers {}
-foreach lane [$block getInsts] {
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set north_row [[$block findInst u_lane0] getBBox]
+set south_row [[$block findInst u_lane4] getBBox]
+set spine_y [expr {([$south_row yMax] + [$north_row yMin]) / 2}]
+set lane_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set pair_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set half_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set halves {}
+foreach lane [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {[[$lane getMaster] getName] ne "fsed_lane"} {
     continue
   }
-  set pin [$lane findITerm clk]
-  set net [$pin getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} {
+  set driver [clock_driver [[$lane findITerm clk] getNet]]
+  if {$driver eq "" || [[$driver getMaster] getName] ni $lane_masters} {
     error "cts_post: [$lane getName]/clk is not driven by a tree buffer"
   }
-  lappend drivers $driver
-  set source_net [[$driver findITerm A] getNet]
-  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_[$lane getName]"]
-  [$twin findITerm A] connect $source_net
-  set lane_net [odb::dbNet_create $block "clknet_[$lane getName]"]
-  $lane_net setSigType CLOCK
-  [$twin findITerm Y] connect $lane_net
-  $pin disconnect
-  $pin connect $lane_net
-
-  # in the spine, just outside the lane's halo
-  lassign [$pin getAvgXY] - pin_x pin_y
-  set box [$lane getBBox]
-  set width [[$twin getMaster] getWidth]
-  set height [[$twin getMaster] getHeight]
-  if {[$lane getOrient] eq "MX"} {
-    set y [expr {[$box yMax] + round(2.5 * $dbu)}]
-  } else {
-    set y [expr {[$box yMin] - round(2.5 * $dbu) - $height}]
+  dict lappend halves [$driver getName] $lane
+}
+set pairs 0
+set repeaters 0
+foreach name [lsort [dict keys $halves]] {
+  set half [$block findInst $name]
+  set half_net [[$half findITerm Y] getNet]
+  set columns {}
+  foreach lane [dict get $halves $name] {
+    lassign [[$lane findITerm clk] getAvgXY] - x
+    dict lappend columns [expr {round(double($x) / (5 * $dbu))}] $lane
   }
-  $twin setLocation [expr {$pin_x - $width / 2}] $y
-  $twin setPlacementStatus PLACED
-  incr twins
-}
-# Handles sort by memory address, which moves with the environment's size,
-# and the order of removal decides which freed slots the later buffers take.
-# The speed grade removes the drivers by name so that its tree repeats in
-# any folder; releases 1.0 and 1.1 keep their order.
-if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
-  set drivers [lmap name [lsort -unique [lmap driver $drivers {$driver getName}]] {$block findInst $name}]
-} else {
-  set drivers [lsort -unique $drivers]
-}
-foreach driver $drivers {
-  set net [[$driver findITerm Y] getNet]
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+  set column_xs {}
+  foreach key [lsort -integer [dict keys $columns]] {
+    set lanes [dict get $columns $key]
+    set sum 0
+    foreach lane $lanes {
+      lassign [[$lane findITerm clk] getAvgXY] - x
+      incr sum $x
+    }
+    set x [expr {$sum / [llength $lanes]}]
+    lappend column_xs $x
+    set first [lindex [lsort [lmap lane $lanes {$lane getName}]] 0]
+    set pair [odb::dbInst_create $block $pair_master "clkpair_$first"]
+    set pair_net [clock_net "clknet_pair_$first"]
+    foreach lane $lanes {
+      set pin [$lane findITerm clk]
+      $pin disconnect
+      $pin connect $pair_net
+    }
+    [$pair findITerm A] connect $half_net
+    [$pair findITerm Y] connect $pair_net
+    place_at $pair $x $spine_y
+    incr pairs
+  }
+  set half_x [expr {round([tcl::mathop::+ {*}$column_xs] / double([llength $column_xs]))}]
+  $half swapMaster $half_master
+  place_at $half $half_x $spine_y
+  set source [[$half findITerm A] getNet]
+  set root [clock_driver $source]
+  if {$root ne "" && abs([centre_x $root] - $half_x) > 60 * $dbu} {
+    set repeater [odb::dbInst_create $block $half_master "clkrep_$name"]
+    set repeater_net [clock_net "clkrep_${name}_net"]
+    [$half findITerm A] disconnect
+    [$half findITerm A] connect $repeater_net
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $repeater_net
+    place_at $repeater [expr {([centre_x $root] + $half_x) / 2}] $spine_y
+    incr repeaters
   }
 }
 global_connect
-utl::info FLW 940 "cts_post: $twins lane clock buffers placed by their pins"
+utl::info FLW 940 "cts_post: $pairs lane pair buffers, [dict size $halves] half buffers moved between their columns, $repeaters repeaters"
 
 # registers left on the trunk
 # A sink cluster of one register is hung on a branch net of the H-tree, up
@@ -117,15 +158,6 @@ utl::info FLW 943 "cts_post: $rehung registers moved from the trunk to leaf buff
 # buffers stands 60 um or more from it. On the fifth top's tree, estimated
 # with placement parasitics, the stage moved the spine's mean from 509 to
 # 528 ps against the north margin's 559 ps.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc add_clock_stage {inst name} {
   set block [ord::get_db_block]
   set pin [$inst findITerm A]
@@ -243,6 +275,10 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
     $landing setLocation [expr {$x - [$landing_master getWidth] / 2}] $y
     $landing setPlacementStatus PLACED
     incr landings
+    # The crossing wire, about 105 um of M7 over a lane where no buffer can
+    # stand, read 54 to 71 ps of slew at SS at the landing on global-route
+    # parasitics when driven by the tree's BUFx12f.
+    $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
     if {[llength $near]} {
       set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkstage_$name"]
@@ -261,18 +297,117 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
   }
   utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer, $moved branch buffers moved below their landing"
 }
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] eq "fsed_lane"} {
-    add_clock_stage [$block findInst "clkbuf_[$lane getName]"] "clkstage_[$lane getName]"
-    incr stages
-  }
-}
 global_connect
 utl::info FLW 944 "cts_post: $stages clock stages added, [dict size $crossing] of [dict size $branches] branches cross a lane"
 
 if {[llength $::slvt_held]} {
   unset_dont_use $::slvt_held
 }
+
+# clock ports
+# A clock port whose first tree cell stands far from it drives that wire
+# with the SDC's driving cell (BUFx4): clk enters mid south edge and its
+# first buffer stood 70 um away, up the channel between two lanes, with 72 ps
+# of slew at SS on placement estimates. Such a port gets a buffer beside it.
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port_name [lsort -unique $clock_ports] {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $port_x) + abs($y - $port_y) > 20 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "clkport_$port_name"]
+  set buffer_net [clock_net "clkport_${port_name}_net"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  set die [$block getDieArea]
+  set x [expr {min(max($port_x, [$die xMin] + 5 * $dbu), [$die xMax] - 5 * $dbu)}]
+  set y [expr {min(max($port_y, [$die yMin] + 2 * $dbu), [$die yMax] - 2 * $dbu)}]
+  place_at $buffer $x $y
+  incr port_buffers
+}
+global_connect
+utl::info FLW 949 "cts_post: $port_buffers clock ports buffered beside their pin"
+
+# clock-path slew at SS
+# The SDC limits the slew on clock paths to 60 ps at every corner, which the
+# resizer does not apply to clock nets, and the tree is built to it at SS: a
+# tree buffer whose net reads more than 45 ps at one of its sinks at SS, on
+# placement estimates, takes the next larger size, up to BUFx24. The 15 ps
+# cover the difference between the estimate and extraction. A net that is
+# still over is named in the log.
+set ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slew_target 45.0
+proc clock_net_slew {net} {
+  set worst 0.0
+  set sta_net [get_nets -quiet [$net getName]]
+  if {$sta_net eq ""} {
+    return $worst
+  }
+  foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set clock_nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" && ![$net isSpecial] ? $net : [continue]}}]]
+set_propagated_clock [all_clocks]
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach net $clock_nets {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set step [lsearch $ladder [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $ladder] - 1 || [clock_net_slew $net] <= $slew_target} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+    incr changed
+  }
+  incr upsized $changed
+  if {!$changed} {
+    break
+  }
+}
+estimate_parasitics -placement
+set over 0
+foreach net $clock_nets {
+  set slew [clock_net_slew $net]
+  if {$slew > $slew_target} {
+    incr over
+    set driver [clock_driver $net]
+    utl::info FLW 947 [format "cts_post: clock net %s reads %.1f ps at SS after sizing (driver %s)" [$net getName] $slew \
+      [expr {$driver eq "" ? "none" : [[$driver getMaster] getName]}]]
+  }
+}
+utl::info FLW 948 "cts_post: $upsized tree buffers upsized for clock-path slew, $over clock nets over $slew_target ps at SS on placement estimates"
 
 # Port budgets count from the mean clock arrival once the tree exists, so the
 # constraints are read again before timing repair.

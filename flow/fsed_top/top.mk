@@ -84,9 +84,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_ORFS_BUILT = $(subst SIGNOFF_MODE=func,SIGNOFF_MODE=both,$(TOP_ORFS)) $(LANDING_SETTING)
 
 # FSED_CLOCK_LANDING = 1 ends each clock branch that crosses to a margin at a
-# landing buffer there (chapter Floorplan, section Clock). Releases 1.0 and
-# 1.1 leave it empty, which keeps their tree and their command lines.
-FSED_CLOCK_LANDING ?=
+# landing buffer there (chapter Floorplan, section Clock). Every top is built
+# with it, since a crossing wire that drives leaf buffers on both sides of a
+# lane reads up to 180 ps of clock slew at SS.
+FSED_CLOCK_LANDING ?= 1
 LANDING_SETTING = $(if $(FSED_CLOCK_LANDING),FSED_CLOCK_LANDING=$(FSED_CLOCK_LANDING))
 define top_built_sdc
 	{ echo 'set ::clock_tree_built 1'; cat constraints/fsed_top.sdc; } > $(1)

@@ -24,7 +24,23 @@ south margins.*
 
 ## Status
 
-**Release 1.0 is commit 75fa1d0. Both levels are signed off:** `signoff run
+**No release is signed off while the clock-path slew is open.** The own
+check `make clock-slew` (every pin of both clock trees, flat over both
+levels, at SS, TT and FF in `func` and `shift`, against the SDC's 60 ps) fails
+on release 1.0's top rebuilt from an empty build folder with the flow on
+which the figures below stand: 187.5 ps at SS, 184.2 ps at TT and 185.6 ps at
+FF, at the inputs of tree buffers behind long wires (run record Clock slew
+1). Release 1.1's ECO'd top keeps that tree, and the grade's top had the
+same misses on global-route parasitics. The flow's tree has been laid out
+again for every top (chapter Floorplan, section Clock). On release 1.0's top
+at detailed route it reads 115.8 ps at SS and 113.8 ps at TT, with 4 pins
+over the limit, all at the end of the wires that cross a lane to a margin;
+the lanes' distribution and the leaves are within it (run record Clock slew
+1). No top has been signed off on it. The item stands in `signoff/pending`, so `signoff run --release`
+fails on every top. The releases' paragraphs below tell what was signed off
+before this check existed.
+
+**Release 1.0 is commit 75fa1d0. Both levels passed `signoff`, before the clock-path slew was measured:** `signoff run
 --release` gave SIGNOFF PASS on `fsed_lane` (29 passed) and on `fsed_top` (30
 passed), with `signoff/pending` empty, on the build of one `make signoff`
 from a clean checkout with an empty build folder (`runs/make_signoff_2.rst`,
@@ -34,7 +50,7 @@ the two passing runs were started by hand on the same build. Figures below come 
 `runs/make_signoff_2.rst` (commit 75fa1d0) unless another run is named;
 `runs/signoff.csv` holds them.
 
-**Release 1.1 (`ECC_COUNT`) is commit 0b84374, and it is signed off:** one
+**Release 1.1 (`ECC_COUNT`) is commit 0b84374, and it passed `signoff`, before the clock-path slew was measured:** one
 `make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
 build folder, at the pinned thread counts, exited 0 in 2 h 46 min
 (`runs/make_signoff_3.rst`). It built the lane and the 1.0 top, patched the
@@ -97,7 +113,8 @@ clock tree 8400 1, chapter Speed grade DDR5-8400):
 | Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | +3.3 ps (FF, a scan link of 1.0; the release's worst link +9.4 ps) | `runs/make_signoff_2.rst` |
 | Slew and capacitance | Liberty limits | met | met | met | `runs/make_signoff_2.rst` |
 | Port buffers | a buffer at each port | met | met | met | `runs/make_signoff_2.rst` |
-| Clock-pin slew | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 55.0 ps | `runs/make_signoff_2.rst` |
+| Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 55.0 ps | `runs/make_signoff_2.rst` |
+| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the rebuilt 1.0 top: worst 42.4 ps at SS, 33.8 at TT, 30.3 at FF, at a register | **not met**: 187.5 ps at SS, 184.2 at TT, 185.6 at FF, the same in `func` and `shift` (43, 37 and 37 pins over), on release 1.0's top rebuilt with the flow of commit 77729f7; `apb_clk` 28.0 ps at SS | not measured; the ECO'd top keeps 1.0's tree | run record Clock slew 1 |
 | Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.1 ps at SS, 47.3 ps at FF | `runs/make_signoff_2.rst` |
 | Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% VDD, 0.87% VSS | `runs/make_signoff_2.rst` |
 | Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | clean (DRC deck on the default draw, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | `runs/make_signoff_2.rst` |
@@ -119,6 +136,12 @@ is `runs/runs.rst`.
 
 ### Open
 
+- Clock-path slew (above): the four crossing wires of the new tree are over
+  the limit (64.2 to 115.8 ps at SS); their routes are to be read and mended
+  (attempt 1 of the requirements' three), and releases 1.0, 1.1 and 1.2
+  built and signed off on the mended tree;
+  release 1.1's ECO is to be run on the new 1.0 top, and its leaves that take
+  new flops checked with `make clock-slew SLEW_TOP=build/eco_ecc_count/results`.
 - The ECO's clock-pin slew is 55.0 ps at TT (release 1.0: 29.6), where leaves
   took up to four new flops; the limit is 60.
 - Port skew passes by 2.7 ps (47.3 ps of 50 at FF) on release 1.1, and by
@@ -180,7 +203,7 @@ The project needs the machine's tools where they are installed: `signoff`
 (the sign-off command, version 1.6d; only its SIGNOFF PASS is a sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang` built in; the
 ECO's cone comparison runs Yosys's `yosys-abc`),
-Verilator 5, Icarus Verilog 13 (the four-state reset check), OpenSTA (`sta`,
+Verilator 5, Icarus Verilog 13 (the four-state reset check), OpenSTA (`sta`, clock-path slew and
 flat timing), Python 3.11 with pytest, and for `make model` the Debian package
 `rumur`. The ASAP7 platform is used through a run-time copy under `build/kit`
 from which the withdrawn `fakeram_256x64` is removed (`make kit`).
@@ -216,6 +239,7 @@ of about 9). Other targets:
 | `make eco-ecc-count-checks`, `eco-ecc-count-handoff` | the own checks of the ECO'd top (targets, scan shift, four-state reset, flat timing), and the hand-off views of 1.1 |
 | `make signoff-1.0-top`, `bench-eco` | `signoff run` on the 1.0 top alone; the bench of release 1.1 on the patched RTL |
 | `make handoff` | the hand-off views of release 1.0 in `build/handoff`: GDS (the top with its lanes), LEF, Liberty at SS, TT and FF (one corner a session; the top's in `func` and `shift`), routed netlist, SPEF, SDC of `func` and `shift`, with the merge, abstract, view, SDC read-back and withdrawn-macro checks and a manifest |
+| `make clock-slew` | clock-path slew of the routed top and its lanes, flat, at SS, TT and FF in `func` and `shift`; `SLEW_TOP` names another top's results folder (the ECO'd top), `SLEW_LIMIT_PS` another limit. `make signoff`, `signoff-1.1` and `signoff-1.0-top` run it on each top that they sign off and fail on it |
 | `make own-checks` | the project's own checks: placed lane, withdrawn macro, bump sites, top targets, scan shift, four-state reset, flat timing |
 | `make model` | the Murphi ordering models (outside CI, about 7 minutes) |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-eco`, `lane-final`, `lane-views` | lane flow stages; each reruns when its inputs' content changes |
