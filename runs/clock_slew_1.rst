@@ -100,8 +100,9 @@ Attempt 1, routed
 on. Its detailed route's database was written out as a netlist (OpenROAD
 ``write_verilog``, no tap or filler cells) and read with the detailed route's
 SPEF by ``make clock-slew SLEW_TOP=build/scratch/a1_drt`` (45,494 clock
-pins). The top's timing ECO stage, fill and final stages, its ``signoff
-run`` and the FF sessions of the check had not ended when this work stopped.
+pins). The top's timing ECO stage and the FF sessions of the check were
+stopped unfinished to free the machine for CI, so the final stages, the FF
+figures and a ``signoff run`` on this tree are not available.
 
 =======================  ======================================================
 Figure                   Value
