@@ -378,13 +378,27 @@ buffer is that branch's extra stage, and leaf buffers of the branch that
 stand near it get a stage of their own beside the branch buffer; every
 branch that does not cross gets one more stage to match. Where the branch
 runs from the spine to a margin, the branch buffer (a BUFx24) moves along the
-spine's edge to stand below its landing, and both keep 10 um inside the width
+spine's edge to stand below its landing, and both keep 20 um inside the width
 of the lane under them, so that the crossing is one straight wire over the
-lane and not a wire along the margin or up a channel on M5. A wider M7 wire
-is not used, since the extraction rules hold one M7 width and give a wide
-wire the resistance of a narrow one. Last, any tree buffer whose net reads
+lane and not a wire along the margin or up a channel on M5. Each crossing
+wire carries the non-default rule ``clock_cross``, three times the least
+spacing on every layer: over the lanes it runs on M7 beside the buses, and
+the coupling to them was most of its capacitance. A wider M7 wire is not
+used, since the extraction rules hold one M7 width and give a wide wire the
+resistance of a narrow one. Last, any tree buffer whose net reads
 more than 45 ps at a sink at SS on placement estimates takes the next larger
 size, up to BUFx24.
+
+Routed and extracted, a net of the tree in the spine can read far more than
+its estimate, since the estimate has no coupling to the spine's other nets.
+The top's ECO stage therefore starts with a clock ECO on the routed database
+(``flow/fsed_top/clock_eco.tcl``): every clock net with a sink over 55 ps at
+SS on the route's extraction, and no rule of its own, takes the rule
+``clock_spine`` (three times the least spacing on M4 to M7, the layer's own
+on M1 to M3, where the routed cells' pins are), its driver takes the next
+larger size up to BUFx24, and the nets changed are routed again with every
+other wire held. The 5 ps under the SDC's limit leave room for the timing
+ECO that follows.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates
 and the eight macro clock pins. The macro clock pins are leaves of the register

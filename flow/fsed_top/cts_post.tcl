@@ -206,11 +206,24 @@ dict for {name driver} $branches {
 # its far leaf buffers, which is its extra stage, so that the long wire drives
 # one input instead of those leaves and the margin's wire. Its near leaves get
 # a stage beside the branch buffer. A branch from the spine to a margin moves
-# its buffer below the landing, 10 um inside the lane's width, because the
+# its buffer below the landing, 20 um inside the lane's width, because the
 # router otherwise ran part of the crossing along the margin or up a channel
-# on M5. A wider M7 wire is no help, since the extraction rules hold one M7
-# width and give a wide wire the resistance of a narrow one.
+# on M5: at 10 um, one crossing took the channel 11 um away, 108 um of M5. A
+# wider M7 wire is no help, since the extraction rules hold one M7 width and
+# give a wide wire the resistance of a narrow one.
+#
+# Each crossing wire is routed at three times the least spacing on every
+# layer (non-default rule clock_cross). Over the lanes it runs beside the
+# buses on M7, and on the routed top of release 1.0 with this tree at 1x
+# spacing, coupling was 12 to 17 fF of the 20 to 24 fF on the crossings whose
+# landing inputs read 68 to 116 ps at SS, against 0.2 of 13.4 fF on one
+# without neighbours, which read 40.5 ps.
 if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
+  create_ndr -name clock_cross -spacing *3
+  set cross_rule [$block findNonDefaultRule clock_cross]
+  if {$cross_rule eq "NULL"} {
+    error "cts_post: non-default rule clock_cross was not created"
+  }
   set north_row [[$block findInst u_lane0] getBBox]
   set south_row [[$block findInst u_lane4] getBBox]
   set lane_spans {}
@@ -219,7 +232,7 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
       lappend lane_spans [list [[$lane getBBox] xMin] [[$lane getBBox] xMax]]
     }
   }
-  set clearance [expr {10 * $dbu}]
+  set clearance [expr {20 * $dbu}]
   set landing_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set landings 0
   set moved 0
@@ -279,6 +292,7 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
     # stand, read 54 to 71 ps of slew at SS at the landing on global-route
     # parasitics when driven by the tree's BUFx12f.
     $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    $net setNonDefaultRule $cross_rule
 
     if {[llength $near]} {
       set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] "clkstage_$name"]
@@ -295,7 +309,7 @@ if {[info exists ::env(FSED_CLOCK_LANDING)] && $::env(FSED_CLOCK_LANDING)} {
       incr stages
     }
   }
-  utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer, $moved branch buffers moved below their landing"
+  utl::info FLW 945 "cts_post: $landings crossing branches end at a landing buffer on rule clock_cross, $moved branch buffers moved below their landing"
 }
 global_connect
 utl::info FLW 944 "cts_post: $stages clock stages added, [dict size $crossing] of [dict size $branches] branches cross a lane"

@@ -189,9 +189,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.in $(if $(wildcard $(TOP_RESULTS)/
 
 top-route: $(TOP_STAMPS)/route.done
 
-# ECO on the routed top, as in the lane: slew, setup and hold repaired
-# against extracted parasitics at zero margin, then only the nets whose pins
-# changed routed again, with every other wire held. A threshold-voltage swap
+# ECO on the routed top, as in the lane, after the top's clock-path slew
+# ECO (below): slew, setup and hold repaired against extracted parasitics at
+# zero margin, then only the nets whose pins changed routed again, with every
+# other wire held. A threshold-voltage swap
 # keeps its cell's wires. A clean database passes through unchanged, and so
 # does the routed one when the ECO's route leaves markers.
 # TOP_ECO = 0 passes the detailed-routed database through and only extracts
@@ -202,24 +203,43 @@ TOP_ECO_ENV = KIT_DIR=$(KIT_DIR) ECO_ROUTE_ITERATIONS=64 DONT_USE_CELLS="$(TOP_D
   $(PERIOD_SETTING)
 TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 
+# clock-path slew ECO ahead of the timing ECO (flow/fsed_top/clock_eco.tcl):
+# every clock net with a sink over TOP_CLOCK_ECO_TARGET ps at SS on the
+# route's extraction takes the rule clock_spine and a larger driver, and is
+# routed again with every other wire held; 5 ps under the SDC's 60 leave
+# room for the timing ECO's changes
+TOP_CLOCK_ECO_TARGET ?= 55
 $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
 	@$(STAMP) $@ $(TOP_RESULTS)/5_2_drt.odb constraints/fsed_top.sdc build/kit/asap7.in $(TOP_LANE_VIEWS) \
-	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl -- $(TOP_ECO_ENV) TOP_ECO=$(TOP_ECO)
+	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl flow/fsed_top/clock_eco.tcl \
+	  -- $(TOP_ECO_ENV) TOP_ECO=$(TOP_ECO) TOP_CLOCK_ECO_TARGET=$(TOP_CLOCK_ECO_TARGET)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
 ifeq ($(TOP_ECO),1)
 	rm -f $(TOP_REPORTS)/5_4_eco_drc.rpt $(TOP_REPORTS)/5_4_eco_drc.rpt.log
 	$(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_drt.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
 	  $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_4_eco_extract.log 2>&1
-	$(TOP_ECO_ENV) ECO_INPUT=$(TOP_RESULTS)/5_2_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
-	ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef ECO_SDC=constraints/fsed_top.sdc \
+	$(TOP_ECO_ENV) CLOCK_ECO_INPUT=$(TOP_RESULTS)/5_2_drt.odb CLOCK_ECO_SPEF=$(TOP_RESULTS)/5_2_drt.spef \
+	CLOCK_ECO_OUTPUT=$(TOP_RESULTS)/5_2_clock.odb CLOCK_ECO_DRC=$(TOP_REPORTS)/5_2_clock_drc.rpt \
+	CLOCK_ECO_TARGET=$(TOP_CLOCK_ECO_TARGET) CLOCK_ECO_ROUTE_SCRIPT=flow/common/eco.tcl ECO_SDC=constraints/fsed_top.sdc \
+	  $(TOP_ECO_OPENROAD) flow/fsed_top/clock_eco.tcl > $(TOP_DIR)/logs/5_2_clock_eco.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_2_clock_eco.log; exit 1; }
+	@grep -E 'FLW-095[2-7]' $(TOP_DIR)/logs/5_2_clock_eco.log
+	if cmp -s $(TOP_RESULTS)/5_2_clock.odb $(TOP_RESULTS)/5_2_drt.odb; then \
+	  cp $(TOP_RESULTS)/5_2_drt.spef $(TOP_RESULTS)/5_2_clock.spef; \
+	else \
+	  $(TOP_ECO_ENV) EXTRACT_DB=$(TOP_RESULTS)/5_2_clock.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_2_clock.spef \
+	    $(TOP_ECO_OPENROAD) flow/fsed_lane/extract.tcl > $(TOP_DIR)/logs/5_2_clock_extract.log 2>&1; \
+	fi
+	$(TOP_ECO_ENV) ECO_INPUT=$(TOP_RESULTS)/5_2_clock.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
+	ECO_SPEF=$(TOP_RESULTS)/5_2_clock.spef ECO_SDC=constraints/fsed_top.sdc \
 	ECO_DRC=$(TOP_REPORTS)/5_4_eco_drc.rpt ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 \
 	  $(TOP_ECO_OPENROAD) flow/common/eco.tcl > $(TOP_DIR)/logs/5_4_eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_4_eco.log; exit 1; }
 	@markers=$$(grep -c '^violation type' $(TOP_REPORTS)/5_4_eco_drc.rpt 2>/dev/null); \
 	if [ -f $(TOP_REPORTS)/5_4_eco_drc.rpt.log ] && [ "$$markers" != "0" ]; then \
-	  echo "top-eco: the ECO's route left $${markers:-an unknown number of} markers, so the routed database passes through unrepaired"; \
-	  cp $(TOP_RESULTS)/5_2_drt.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  echo "top-eco: the ECO's route left $${markers:-an unknown number of} markers, so the database of the clock ECO passes through unrepaired"; \
+	  cp $(TOP_RESULTS)/5_2_clock.odb $(TOP_RESULTS)/5_2_route.odb; \
 	fi
 else
 	@echo "top-eco: off (TOP_ECO=0), so the detailed-routed database passes through unrepaired"
