@@ -397,7 +397,13 @@ SS on the route's extraction, and no rule of its own, takes the rule
 ``clock_spine`` (three times the least spacing on M4 to M7, the layer's own
 on M1 to M3, where the routed cells' pins are), its driver takes the next
 larger size up to BUFx24, and the nets changed are routed again with every
-other wire held. The 5 ps under the SDC's limit leave room for the timing
+other wire held. A net whose driver is already a BUFx24 is split instead: a
+landing buffer (BUFx12f) straight above or below the driver, at the mean
+height of the sinks 60 um or more away, takes those sinks, so that the
+driver's wire runs straight to one input; the clock nets of that ECO are
+then routed on M6 and M7 alone. Such a net is one that the tree builder's
+own wire repair left behind a buffer of its own, which the crossing rule
+above does not see. The 5 ps under the SDC's limit leave room for the timing
 ECO that follows.
 
 In the lane the tree runs from the clock pin to the flip-flops, the clock gates

@@ -11,9 +11,13 @@
 # This stage reads the routed database with its extraction at SS. Every
 # clock net with a sink over CLOCK_ECO_TARGET ps and no rule of its own takes
 # the non-default rule clock_spine (below) and its driver, if a buffer
-# below BUFx24, the next larger size. The changed driver is legalised with
-# every other cell locked, and the changed nets, the driver's input net and
-# any net with M1 or M2 wires over the driver are routed again by the ECO's
+# below BUFx24, the next larger size. A net whose driver is already a BUFx24
+# and whose sinks stand 60 um or more from it is split instead, as a crossing
+# of the tree (cts_post.tcl): a landing buffer straight above or below the
+# driver takes those sinks, so that the driver's wire runs straight. The changed
+# and new cells are legalised with every other cell locked, and the changed
+# nets, the driver's input net and any net with M1 or M2 wires over a changed
+# cell are routed again by the ECO's
 # routing step (flow/common/eco.tcl, ECO_ROUTE_DB) with every other wire
 # held, then checked around each routed net (ECO_CHECK_DB). Markers left
 # after three mends stop the stage. A database with no net over the target
@@ -117,6 +121,17 @@ foreach inst [$block getInsts] {
 # three times the spacing on M2 as well (clock_cross), the ECO's router left
 # two markers against a VSS rail at a routed branch buffer's pin, since the
 # held wires and the pin access of the routed cells stay as they are.
+#
+# Where a net is split (below), the clock nets are routed on M6 and M7 alone,
+# so that the driver's wire to the landing runs on M7, as the tree's
+# crossings do, and not up a channel on M5 (19 ohm/um against 12.5).
+foreach net $over {
+  if {[regexp {^BUFx24_} [[[clock_driver $net] getMaster] getName]]} {
+    set_routing_layers -clock M6-$::env(MAX_ROUTING_LAYER)
+    utl::info FLW 959 "clock_eco: a net is split, so clock nets are routed on M6 to $::env(MAX_ROUTING_LAYER)"
+    break
+  }
+}
 global_route -start_incremental
 set spacings {}
 foreach name {M4 M5 M6 M7} {
@@ -133,6 +148,59 @@ if {$rule eq "NULL"} {
 set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
 set touched {}
 set resized {}
+set added {}
+set dbu [$block getDbUnitsPerMicron]
+
+# A landing buffer (BUFx12f, as the tree's landings) straight above or below
+# the driver, at the far sinks' mean height, takes those sinks, so that the
+# driver's wire runs straight to one input. On release 1.2's top the tree
+# builder's own wire repair left max_length16824, a BUFx24 in the spine below
+# the channel between lanes 1 and 2, driving five leaf buffers in the north
+# margin over 103 um up the channel and 55 um along the margin: 97.7 ps at
+# SS, 94.3 with the rule clock_spine alone. A landing among the leaves with a
+# repeater below it, 44 um west of the driver, did not serve: the global
+# router took neither straight M7 over lane 1, where the output buses run,
+# and the landing read 118.4 and 119.2 ps (run record Clock slew 2).
+proc split_net {net driver rule} {
+  global block db dbu added touched
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) >= 60 * $dbu} {
+      lappend far $iterm
+      incr sum_y $y
+    }
+  }
+  if {$far eq ""} {
+    return "has no sink 60 um or more from its driver [$driver getName], which stays [[$driver getMaster] getName]"
+  }
+  set landing_master [$db findMaster BUFx12f_ASAP7_75t_L]
+  set name [$driver getName]
+  set x [expr {$driver_x + ([[$driver getMaster] getWidth] - [$landing_master getWidth]) / 2}]
+  set y [expr {$sum_y / [llength $far]}]
+  set landing [odb::dbInst_create $block $landing_master "clkland_$name"]
+  set landing_net [odb::dbNet_create $block "clkland_${name}_net"]
+  $landing_net setSigType CLOCK
+  $landing_net setNonDefaultRule $rule
+  dict set touched [$landing_net getName] $landing_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $landing_net
+  }
+  [$landing findITerm A] connect $net
+  [$landing findITerm Y] connect $landing_net
+  $landing setLocation $x $y
+  $landing setPlacementStatus PLACED
+  dict set added [$landing getName] $landing
+  return [format "is split: landing clkland_%s at (%.1f, %.1f) for %d sinks" \
+    $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $far]]
+}
+
 foreach net $over {
   dict set touched [$net getName] $net
   set old_rule [$net getNonDefaultRule]
@@ -151,16 +219,20 @@ foreach net $over {
     $driver swapMaster [$db findMaster $larger]
     dict set resized [$driver getName] $driver
     append change " its driver [$driver getName] $master -> $larger"
+  } elseif {[regexp {^BUFx24_} $master]} {
+    append change " [split_net $net $driver $rule]"
   } else {
     append change " its driver [$driver getName] stays $master"
   }
   utl::info FLW 954 "clock_eco: [$net getName] $change"
 }
 
-# The resized drivers are legalised with every other cell locked.
+# The resized drivers and new buffers are legalised with every other cell
+# locked.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $resized [$inst getName]] && ![dict exists $added [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -174,12 +246,17 @@ check_placement -verbose
 # nets on cells whose pins changed, and nets with M1 or M2 wires over them
 set changed {}
 foreach inst [$block getInsts] {
-  if {[dict get $pins_before [$inst getName]] ne [cell_pins $inst]} {
+  if {[dict exists $pins_before [$inst getName]] && [dict get $pins_before [$inst getName]] ne [cell_pins $inst]} {
     dict set changed [$inst getName] $inst
   }
 }
 if {[dict size $changed] != [dict size $resized]} {
   error "clock_eco: legalisation moved [expr {[dict size $changed] - [dict size $resized]}] cells that were not resized"
+}
+dict for {name inst} $added {
+  dict set changed $name $inst
+  utl::info FLW 958 [format "clock_eco: %s placed at (%.1f, %.1f)" $name \
+    {*}[lmap c [$inst getLocation] {expr {double($c) / $dbu}}]]
 }
 set low_layers [list [$tech findLayer M1] [$tech findLayer M2]]
 set margin [[$tech findLayer M1] getSpacing]
@@ -256,7 +333,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 955 "clock_eco: [llength $over] clock nets over $target ps, [dict size $resized] drivers resized, [dict size $touched] nets to route again, $nearby of them for M1 or M2 wires over a resized driver"
+utl::info FLW 955 "clock_eco: [llength $over] clock nets over $target ps, [dict size $resized] drivers resized, [dict size $added] buffers added, [dict size $touched] nets to route again, $nearby of them for M1 or M2 wires over a changed cell"
 
 # The global router destroys the wires of every net on a resized cell; the
 # wires of nets kept are restored from copies, as in the ECO's own session.

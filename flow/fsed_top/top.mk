@@ -205,13 +205,16 @@ TOP_ECO_OPENROAD = $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS)
 
 # clock-path slew ECO ahead of the timing ECO (flow/fsed_top/clock_eco.tcl):
 # every clock net with a sink over TOP_CLOCK_ECO_TARGET ps at SS on the
-# route's extraction takes the rule clock_spine and a larger driver, and is
-# routed again with every other wire held; 5 ps under the SDC's 60 leave
-# room for the timing ECO's changes
+# route's extraction takes the rule clock_spine and a larger driver, or a
+# landing buffer and a repeater where the driver is a BUFx24, and is routed
+# again with every other wire held; 5 ps under the SDC's 60 leave room for
+# the timing ECO's changes. With TOP_ECO = 0 the script is not run, and not
+# stamped.
 TOP_CLOCK_ECO_TARGET ?= 55
 $(TOP_STAMPS)/eco.in: FORCE $(TOP_STAMPS)/route.done
 	@$(STAMP) $@ $(TOP_RESULTS)/5_2_drt.odb constraints/fsed_top.sdc build/kit/asap7.in $(TOP_LANE_VIEWS) \
-	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl flow/fsed_top/clock_eco.tcl \
+	  flow/fsed_lane/extract.tcl flow/common/eco.tcl flow/common/eco_report.tcl \
+	  $(if $(filter 1,$(TOP_ECO)),flow/fsed_top/clock_eco.tcl) \
 	  -- $(TOP_ECO_ENV) TOP_ECO=$(TOP_ECO) TOP_CLOCK_ECO_TARGET=$(TOP_CLOCK_ECO_TARGET)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.in
@@ -224,7 +227,7 @@ ifeq ($(TOP_ECO),1)
 	CLOCK_ECO_TARGET=$(TOP_CLOCK_ECO_TARGET) CLOCK_ECO_ROUTE_SCRIPT=flow/common/eco.tcl ECO_SDC=constraints/fsed_top.sdc \
 	  $(TOP_ECO_OPENROAD) flow/fsed_top/clock_eco.tcl > $(TOP_DIR)/logs/5_2_clock_eco.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/5_2_clock_eco.log; exit 1; }
-	@grep -E 'FLW-095[2-7]' $(TOP_DIR)/logs/5_2_clock_eco.log
+	@grep -E 'FLW-095[2-9]' $(TOP_DIR)/logs/5_2_clock_eco.log
 	if cmp -s $(TOP_RESULTS)/5_2_clock.odb $(TOP_RESULTS)/5_2_drt.odb; then \
 	  cp $(TOP_RESULTS)/5_2_drt.spef $(TOP_RESULTS)/5_2_clock.spef; \
 	else \
