@@ -62,11 +62,15 @@ reruns when the content of its inputs changes.
    it connects to, and is legalised with every routed cell locked. Row pieces
    under routed M1 and M2 wires are blocked meanwhile, because the router
    checks no held wire against a cell.
-6. Clock and scan. Each new flop hangs on the nearest leaf buffer of its clock
-   that has taken fewer than four new flops, and is inserted in the top scan
-   chain of its clock whose flop is nearest, ahead of that flop. No chain
-   exceeds 600 flops. Without the bound, one leaf took 12 new flops, and
-   their clock pins reached 63.5 ps of slew at TT (limit 60).
+6. Clock and scan. Each new flop belongs to the nearest leaf buffer of its
+   clock. The new flops of one leaf, up to twelve at a time in order of x,
+   hang on a new leaf buffer of that leaf's size, placed at their centre and
+   fed from the leaf's own input net, so that no routed leaf takes more
+   load. Each new flop is inserted in the top scan chain of its clock whose
+   flop is nearest, ahead of that flop. No chain exceeds 600 flops. Hung on
+   the routed leaves, at most four to a leaf, the new flops' clock pins read
+   up to 55.0 ps of slew at TT (run record ECO ECC count 3), against the
+   SDC's 60 ps at every corner.
 7. Timing. The copied cones come as synthesized, and their loads hang on
    routed nets. Every net gets placement estimates (the held wires are
    detached meanwhile), then the resizer repairs slew and capacitance and
@@ -136,9 +140,12 @@ patched top (run record ECO ECC count 4).
 Clock rules
 -----------
 
-The 15 nets of the top's clock trunks (``clk``, ``apb_pclk``, ``clk_regs``,
-their first-level nets and the six ``delaynet_*_core_clk``) carry the tree's
-non-default rule, double spacing on every layer. A held net is special
+On release 1.0's top, 15 nets of the clock trunks (``clk``, ``apb_pclk``,
+``clk_regs``, their first-level nets, a repeater's net and the six
+``delaynet_*_core_clk``) carry the tree's non-default rule, double spacing
+on every layer; the six wires that cross a lane carry ``clock_cross`` and
+one net of the spine ``clock_spine``, three times the spacing (chapter
+Floorplan, section Clock). A held net is special
 wiring in the router's view, and the router applies no rule to special
 wiring, so nets routed beside a held trunk are held only to the layer's own
 spacing. The mend takes the rules off, and the router then writes every
@@ -150,11 +157,11 @@ the changed nets are routed, and the mend puts the trunks' wires back with
 their rule wherever it left their shapes as they were. Tapered paths, at the
 pins, keep the layer's spacing as in release 1.0. The scripts'
 default is 1 (``ECO_CLOCK_RULES`` in ``flow/common/eco.tcl``,
-``FUNCTIONAL_CLOCK_RULES`` and ``MEND_CLOCK_RULES`` in the functional ECO).
-Release 1.1 was built and signed off without it, so ``flow/eco/ecc_count.mk``
-sets 0. The top's own ECO stage of release 1.0 routes 36 nets with the
-trunks held, and gives the same DEF and SPEF with the rule kept as without
-it, so release 1.0 is unchanged.
+``FUNCTIONAL_CLOCK_RULES`` and ``MEND_CLOCK_RULES`` in the functional ECO),
+and ``flow/eco/ecc_count.mk`` sets 1 too, since the clock-path slew of the
+crossings rests on their rule. A ring is never wider than the layer's own
+spacing, so nets routed by the ECO keep twice the spacing from the wires of
+``clock_cross`` and ``clock_spine``, not three times.
 
 ``scripts/check_clock_spacing.tcl`` counts, by layer, the wires of nets that
 an ECO routed again (wires unlike those of the start database) inside a

@@ -11,9 +11,11 @@ gds = "build/eco_ecc_count/results/6_final.gds"
 [frozen]
 start = "build/fsed_top/results/5_2_route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the routed top of release 1.0: new and changed cones only; the 50 new flops are new sinks of the clock tree, and the 109 cells of the old cones are removed"
-# the new flops, then the removed cells (build/eco_ecc_count/reports/functional_cells.txt)
+reason = "a functional ECO on the routed top of release 1.0: new and changed cones only; the 50 new flops are new sinks of the clock tree, on 15 new leaf buffers beside the nearest leaves, and the 109 cells of the old cones are removed"
+# the new flops and their leaf buffers, then the removed cells
+# (build/eco_ecc_count/reports/functional_cells.txt)
 except = [
+  "eco_ecc_count_clkleaf_*",
   "u_dispatch.lane_set*", "u_dispatch.queued_set*", "u_regs.corrected*", "u_regs.ecc_count*", "u_regs.lane_map*", "u_regs.set_map*",
   "_23175_", "_23176_", "_30586_", "_30587_", "_30588_", "_30589_", "_30591_",
   "_30592_", "_30593_", "_30594_", "_30595_", "_30596_", "_30597_", "_30598_",

@@ -69,17 +69,19 @@ ECO_ROUND_MARGIN := 30
 ECO_HOLD_MARGIN := 3
 # 1 keeps other wires at the non-default spacing of held clock wires in the
 # ECO's routing sessions, and the mend writes the clock wires back with their
-# rule. Release 1.1 was built and signed off with 0, so it stays at 0 here;
-# the scripts' default is 1 (chapter Release 1.1 ECO, section Clock rules).
-ECO_CLOCK_RULES := 0
+# rule (chapter Release 1.1 ECO, section Clock rules). The wires that cross
+# a lane carry a rule of three times the spacing, on which their clock-path
+# slew depends (chapter Floorplan, section Clock).
+ECO_CLOCK_RULES := 1
 
 $(ECO_STAMPS)/patch.in: FORCE $(ECO_STAMPS)/synth.done $(TOP_STAMPS)/eco.done
 	@$(STAMP) $@ $(TOP_RESULTS)/1_synth.v $(ECO_RESULTS)/1_synth.v $(ECO_START) $(LANE_STUB) build/kit/asap7.in \
 	  flow/eco/cone_patch.py flow/eco/instances.tcl scripts/scan_shift.py flow/eco/functional_eco.tcl \
 	  constraints/fsed_top.sdc $(TOP_LANE_LIBS) -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_RULES)
 
-# New cells are placed with every routed cell locked, the new flops join the
-# nearest leaf of their clock and the nearest chain, and only nets whose pins
+# New cells are placed with every routed cell locked, the new flops get leaf
+# buffers of their own beside the nearest leaf of their clock and join the
+# nearest chain, and only nets whose pins
 # changed, or whose M1 and M2 wires cross a new cell, are routed again.
 $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
 	@mkdir -p $(ECO_CONES) $(ECO_LOGS) $(ECO_REPORTS)

@@ -230,18 +230,36 @@ if {[info exists ::env(FUNCTIONAL_ROUTE_DB)]} {
   }
   utl::info FLW 972 "functional_eco: [llength $held] nets keep their wires, [llength $routed] go to the router"
   utl::info FLW 977 "functional_eco: [llength $keepout] obstructions hold the rule spacing of held clock wires"
-  detailed_route -no_pin_access -single_step_dr -output_drc $::env(FUNCTIONAL_DRC) -verbose 1
-  foreach {offset marker_cost} {0 0 -2 8 -5 8} {
-    drt::step_dr 7 $offset 3 8 $marker_cost 8 0.95 1 1
-    if {[detailed_route_num_drvs] <= 100} {
-      break
+  # A round that changed no net leaves the router only nets without guides,
+  # and the router stops on a design without guides (DRT-0626). On release
+  # 1.1's top those are the seven unread APB inputs, nets of one pin: there
+  # is then nothing to route. A net of two pins or more without a wire or
+  # guides is an open, and stops the stage.
+  set guided 0
+  foreach net $routed {
+    if {[llength [$net getGuides]] > 0} {
+      incr guided
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "functional_eco: [$net getName] has neither a wire nor guides"
     }
   }
-  set offsets {0 -1 -2 -3 -4 -5 -6}
-  for {set pass 0} {$pass < 5 && [detailed_route_num_drvs] > 0} {incr pass} {
-    drt::step_dr 7 [lindex $offsets [expr {$pass % 7}]] 8 8 [expr {32 << min($pass / 7, 3)}] 16 0.95 0 0
+  if {$guided == 0} {
+    utl::info FLW 979 "functional_eco: none of the [llength $routed] nets without wires has guides, nothing to route"
+    close [open $::env(FUNCTIONAL_DRC) w]
+  } else {
+    detailed_route -no_pin_access -single_step_dr -output_drc $::env(FUNCTIONAL_DRC) -verbose 1
+    foreach {offset marker_cost} {0 0 -2 8 -5 8} {
+      drt::step_dr 7 $offset 3 8 $marker_cost 8 0.95 1 1
+      if {[detailed_route_num_drvs] <= 100} {
+        break
+      }
+    }
+    set offsets {0 -1 -2 -3 -4 -5 -6}
+    for {set pass 0} {$pass < 5 && [detailed_route_num_drvs] > 0} {incr pass} {
+      drt::step_dr 7 [lindex $offsets [expr {$pass % 7}]] 8 8 [expr {32 << min($pass / 7, 3)}] 16 0.95 0 0
+    }
+    drt::step_end
   }
-  drt::step_end
   foreach obstruction $keepout {
     odb::dbObstruction_destroy $obstruction
   }
@@ -686,21 +704,24 @@ foreach bterm [$block getBTerms] {
 
 set max_length 600
 set inserted {}
-# A leaf takes at most four new flops. Left free, the nearest leaf of the
-# register file's flops took 12 on the third patched top, and their clock
-# pins reached 63.5 ps of slew at TT, over the limit of 60, where the
-# release's worst was 29.6.
-set max_new_sinks 4
-set new_sinks {}
+# New flops get leaf buffers of their own. Each flop belongs to the nearest
+# leaf buffer of its own clock, and the new flops of one leaf, up to twelve
+# at a time in order of x, hang on a new buffer of that leaf's size at their
+# centre, fed from the leaf's own input net, so that they are clocked at the
+# leaf's level of the tree and no routed leaf takes more load. Hung on the
+# routed leaves instead, at most four to a leaf, the new flops of release
+# 1.1's top read up to 55.0 ps of clock-pin slew at TT
+# (u_regs.corrected[0]), where the SDC's limit of 60 ps holds at SS too, and
+# the leaves' output slew is about 1.5 times larger at SS than at TT in the
+# kit's Liberty.
+set max_leaf_flops 12
+set leaf_groups {}
 foreach item $added_flops {
   lassign $item flop clock
   lassign [centre $flop] x y
   set best ""
   foreach {name leaf} [dict get $leaves $clock] {
     lassign $leaf net lx ly
-    if {[dict exists $new_sinks $name] && [dict get $new_sinks $name] >= $max_new_sinks} {
-      continue
-    }
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -710,8 +731,59 @@ foreach item $added_flops {
   if {$best eq ""} {
     error "functional_eco: no leaf of clock $clock"
   }
-  [$flop findITerm CLK] connect $best
-  dict incr new_sinks [$best getName]
+  dict lappend leaf_groups [$best getName] [list $flop $x]
+}
+set leaf_count 0
+set leaf_of {}
+foreach name [lsort [dict keys $leaf_groups]] {
+  set leaf_net [$block findNet $name]
+  set leaf_buffer ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent ""
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set parent [$iterm getNet]
+    }
+  }
+  if {$parent eq ""} {
+    error "functional_eco: leaf buffer [$leaf_buffer getName] has no clock input"
+  }
+  set members [lsort -integer -index 1 [dict get $leaf_groups $name]]
+  set pieces [expr {([llength $members] + $max_leaf_flops - 1) / $max_leaf_flops}]
+  set size [expr {([llength $members] + $pieces - 1) / $pieces}]
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set piece [lrange $members $first [expr {$first + $size - 1}]]
+    incr leaf_count
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${prefix}_clkleaf_$leaf_count"]
+    set net [odb::dbNet_create $block "${prefix}_clkleaf_net_$leaf_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach member $piece {
+      set flop [lindex $member 0]
+      lassign [centre $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+      [$flop findITerm CLK] connect $net
+      dict set leaf_of [$flop getName] $net
+    }
+    set x [expr {$sum_x / [llength $piece] - [[$buffer getMaster] getWidth] / 2}]
+    set y [expr {$sum_y / [llength $piece] - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 978 "functional_eco: [$buffer getName] ([[$buffer getMaster] getName]) on [$parent getName] beside [$leaf_buffer getName], [llength $piece] new flops"
+  }
+}
+foreach item $added_flops {
+  lassign $item flop clock
+  lassign [centre $flop] x y
+  set best [dict get $leaf_of [$flop getName]]
 
   set next ""
   foreach entry $routed_flops {
