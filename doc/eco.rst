@@ -70,7 +70,12 @@ reruns when the content of its inputs changes.
    flop is nearest, ahead of that flop. No chain exceeds 600 flops. Hung on
    the routed leaves, at most four to a leaf, the new flops' clock pins read
    up to 55.0 ps of slew at TT (run record ECO ECC count 3), against the
-   SDC's 60 ps at every corner.
+   SDC's 60 ps at every corner. With the new buffers the new flops' clock
+   pins read at most 32 ps at SS, but the leaves' input nets, which now
+   also drive the new buffers, read up to 65.7 ps at SS on release 1.0's
+   tree of chapter Floorplan, section Clock (run record Clock slew 2): the
+   top's clock ECO does not run on the ECO'd top, and the limit is not met
+   there.
 7. Timing. The copied cones come as synthesized, and their loads hang on
    routed nets. Every net gets placement estimates (the held wires are
    detached meanwhile), then the resizer repairs slew and capacitance and
