@@ -81,6 +81,11 @@ clock_slew_1        detailed route     n/a         n/a          n/a       n/a   
                     (1.0 top, tree                                                                              tree 187.5 ps at SS at a leaf input; the
                     of attempt 1)                                                                               new tree 115.8 ps, only 4 crossing wires
                                                                                                                 over 60 ps
+clock_slew_2        sign-off (1.0,     +12.2       0            +2.9      0           0          24,978         crossings at three times the spacing and a
+                    1.2 tops)                                                                                   clock ECO on the routed top: 1.0 passes
+                                                                                                                make clock-slew (54.3 ps at SS) and
+                                                                                                                signoff; 1.2 after a landing above the
+                                                                                                                wire-repair buffer (55.0 ps at SS)
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

@@ -24,80 +24,77 @@ south margins.*
 
 ## Status
 
-**No release is signed off while the clock-path slew is open.** The own
-check `make clock-slew` (every pin of both clock trees, flat over both
-levels, at SS, TT and FF in `func` and `shift`, against the SDC's 60 ps) fails
-on release 1.0's top rebuilt from an empty build folder with the flow on
-which the figures below stand: 187.5 ps at SS, 184.2 ps at TT and 185.6 ps at
-FF, at the inputs of tree buffers behind long wires (run record Clock slew
-1). Release 1.1's ECO'd top keeps that tree, and the grade's top had the
-same misses on global-route parasitics. The flow's tree has been laid out
-again for every top (chapter Floorplan, section Clock). On release 1.0's top
-at detailed route it reads 115.8 ps at SS and 113.8 ps at TT, with 4 pins
-over the limit, all at the end of the wires that cross a lane to a margin;
-the lanes' distribution and the leaves are within it (run record Clock slew
-1). No top has been signed off on it. The item stands in `signoff/pending`, so `signoff run --release`
-fails on every top. The releases' paragraphs below tell what was signed off
-before this check existed.
+The figures of this section come from the builds of run record Clock slew
+2, made with the flow of commit 123b79a (release 1.0's top from its tree
+stage with the flow of commit 2618a9b, whose ECO stage the flow of commit
+123b79a gives again byte for byte), unless another run is named.
 
-**Release 1.0 is commit 75fa1d0. Both levels passed `signoff`, before the clock-path slew was measured:** `signoff run
---release` gave SIGNOFF PASS on `fsed_lane` (29 passed) and on `fsed_top` (30
-passed), with `signoff/pending` empty, on the build of one `make signoff`
-from a clean checkout with an empty build folder (`runs/make_signoff_2.rst`,
-4 h 49 min at pinned thread counts). Every own check passed. That make
-exited with status 2, because signoff refuses `--record` with `--release`;
-the two passing runs were started by hand on the same build. Figures below come from
-`runs/make_signoff_2.rst` (commit 75fa1d0) unless another run is named;
-`runs/signoff.csv` holds them.
+**Clock-path slew.** The own check `make clock-slew` reads every pin of both
+clock trees, flat over both levels on their extracted parasitics, at SS, TT
+and FF in `func` and `shift`, against the SDC's 60 ps. With the tree of
+chapter Floorplan, section Clock, and the clock ECO that starts the top's ECO
+stage, it passes on release 1.0's top (worst 54.3 ps at SS, 51.8 at TT, 51.4
+at FF) and on release 1.2's top (55.0 ps at SS, 52.6 at TT, 52.2 at FF), and
+fails on release 1.1's ECO'd top at SS (65.7 ps, 16 pins; 56.6 at TT, 53.6
+at FF), so release 1.1 is not signed off (run record Clock slew 2, which
+also tells the three attempts on the tree). Earlier, release 1.0's top read 187.5 ps at SS with the tree on
+which commits 75fa1d0 (release 1.0) and 0b84374 (release 1.1) were signed
+off (run record Clock slew 1); those commits' sign-offs did not measure it.
 
-**Release 1.1 (`ECC_COUNT`) is commit 0b84374, and it passed `signoff`, before the clock-path slew was measured:** one
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone with an empty
-build folder, at the pinned thread counts, exited 0 in 2 h 46 min
-(`runs/make_signoff_3.rst`). It built the lane and the 1.0 top, patched the
-1.0 top's routed database by the ECO, and gave SIGNOFF PASS with `--release`
-on `fsed_lane` (29 passed), `fsed_top` (30 passed) and
-`fsed_top_ecc_count` (31 passed, its figures equal to the recorded ones);
-`signoff/pending` is empty, and the own checks of the lane and of the ECO'd
-top and the hand-off of 1.1 (21 files) passed. The ECO (chapter Release 1.1
-ECO) adds 703 gates and 50 flops and removes 109 gates, repairs the patch on
-placement estimates and in three timing rounds on its extraction, and
-routes only changed nets with every other wire held; `[frozen]` passes 7 of
-7 with 839 cells added, 109 removed, none moved and 1,333 nets routed again,
-against goals of 880, 153, 0 and 1,720, and counts 34 routed cells resized
-in place (no goal; chapter Release 1.1 ECO, section Routed cells resized). The ECO's runs and causes are in
-`runs/eco_ecc_count_2.rst` and `runs/eco_ecc_count_3.rst`. The 1.1 column
-below comes from `runs/make_signoff_3.rst` (commit 0b84374). `make
-signoff-1.0-top` signs off the 1.0 top alone.
+**Release 1.0 is signed off, with the new tree:** on a build of both levels in one build folder (lane and top at 8
+threads), `signoff run signoff/fsed_lane.toml` gave SIGNOFF PASS (29 passed)
+and `signoff run signoff/fsed_top.toml --record -j 6` SIGNOFF PASS (29
+passed; not applicable: frozen, antenna, rebuilt, faults, record), and `make
+clock-slew` passed at every corner and mode (run record Clock slew 2). The
+top was rebuilt from the tree stage on; the lane is the build of sources
+unchanged since commit 75fa1d0. No run with `--release` was made on this
+build. `make own-checks` (placed lane, withdrawn macro, bump sites, top targets,
+scan shift, four-state reset, flat timing) passed on it. The column "Top, release 1.0" below comes from that
+`signoff run` (figures in `runs/signoff.csv`); the lane's column from
+`runs/make_signoff_2.rst`.
 
-**Release 1.1's ECO'd top depends on the build folder** at commit 0b84374
-(`runs/eco_ecc_count_4.rst`): the patch removed the dead cones in an order
-that followed memory addresses, so each folder routed the patch in its own
-way. Commit eb27a7c fixes the order, and two folders then give the same
-patched database byte for byte. The fix changes the ECO'd top, so the
-figures of release 1.1 above come from a flow that no longer gives them, and
-its record and release run are to be made again on the corrected flow.
+**Release 1.1 (`ECC_COUNT`)** is the ECO (chapter Release 1.1 ECO) on the
+routed database of release 1.0's top above. It adds 703 gates and 50 flops
+and removes 109 gates, repairs the patch on placement estimates and in three
+timing rounds on its extraction, and routes only changed nets with every
+other wire held; the new flops hang on 15 leaf buffers of their own (BUFx8)
+beside the nearest leaves, and the held wires keep the clock trees' rules.
+On release 1.0's new top, `signoff run signoff/fsed_top_ecc_count.toml
+--record -j 4` gave SIGNOFF FAIL, 28 passed: setup misses by 2.2 ps at SS on
+new logic (`u_regs.corrected[6]` to `u_regs.ecc_count[13]`), and `frozen`
+failed because its list lacked the 15 new leaf buffers; with the list of
+this commit, `signoff run --only frozen` passes 7 of 7 (861 cells added, 109
+removed, none moved, 1,325 nets routed again). `make clock-slew` fails at SS
+(above), and `make eco-ecc-count-checks` passed the top targets, scan shift
+and four-state reset and failed flat timing on the same setup path. The
+rows of `fsed_top_ecc_count` in `runs/signoff.csv` come from that failing
+run. **Release 1.1 is not signed off.**
+The ECO's earlier runs and causes are in `runs/eco_ecc_count_2.rst` to
+`runs/eco_ecc_count_4.rst`; commit 0b84374, release 1.1 as first signed off
+on release 1.0's earlier tree (`runs/make_signoff_3.rst`), passed `signoff
+run --release` before the clock-path slew was measured, and its ECO'd top
+depended on the build folder (fixed in commit eb27a7c).
 
 **Release 1.2 (the DDR5-8400 speed grade, 952 ps) is not signed off.** Its
 flow, configurations (`fsed_lane_8400`, `fsed_top_8400`), own checks and
-hand-off are in place, and `make signoff` builds it; the release run has not
-been made. State on the builds of this work (run records Lane 8400 1 and Top
-clock tree 8400 1, chapter Speed grade DDR5-8400):
+hand-off are in place, and `make signoff` builds it; no release run has been
+made. On the builds of this work (run records Lane 8400 1 and Clock slew 2,
+chapter Speed grade DDR5-8400):
 
-- Lane: the grade's netlist is release 1.0's; on the frozen outline its
-  starting utilization is 56.00%. Its port budgets were derived again (the
-  top keeps 360 ps of each input path and 600 ps of each output path). The
-  second build met every check of `signoff run` but the drop (VDD 0.406% of
-  0.4%, at a delay buffer of the tree by a macro halo), with setup +20.4 ps
-  and hold +4.2 ps at FF (release 1.0: +5.8 ps). The third build, with the
-  tree's delay buffers also on straps, gave **SIGNOFF PASS** on
-  `fsed_lane_8400` (28 passed, `--record`, rows in `runs/signoff.csv`):
-  setup +9.5 ps, hold +5.6 ps at FF, both rails under the 0.4% share,
-  40.2 mW (run record Lane 8400 1). The top was not yet built on it.
-- Top: with SLVT (5.8% of the top's cells) and landing buffers at the
-  clock's lane crossings, the first top at 952 ps, built on the second
-  lane's views, read +25.8 ps of setup and -4.7 ps of hold after global
-  routing (flow's figures, before detailed routing). Its routed, extracted
-  figures, port skew after routing and sign-off are not yet known.
+- Lane: `signoff run signoff/fsed_lane_8400.toml --record` gave SIGNOFF
+  PASS (28 passed): setup +9.5 ps, hold +5.6 ps at FF, both rails under the
+  0.4% share, 40.2 mW; a later run without `--record` on the same GDS, 29
+  passed.
+- Top: rebuilt from the tree stage with the tree of chapter Floorplan,
+  section Clock, and the clock ECO; SLVT on 5.8% of its cells. The flow's
+  final figures are setup +3.9 ps and hold +1.4 ps. `make grade-own-top`
+  passed every own check, `make clock-slew` among them (55.0 ps at SS, 52.6
+  at TT, 52.2 at FF).
+  `signoff run signoff/fsed_top_8400.toml --record -j 3` gave SIGNOFF FAIL,
+  24 passed: port-register skew 90.7 ps at SS against 47.6 (85 output
+  registers of the north margin, a cause older than the clock ECO), and
+  coverage, mutants and gatesim on the bench's `ecc_count` run below; its
+  figures in `runs/signoff.csv` come from that failing run.
 - Bench on the grade's RTL: 4.714 cycles a line and latency 42. The test
   `ecc_count` fails at 952 ps: its read probes count core cycles from an
   APB clock edge, whose phase moves at a clock ratio of 10.504, so the two
@@ -105,30 +102,31 @@ clock tree 8400 1, chapter Speed grade DDR5-8400):
   It stays in and is listed in `signoff/pending`, so the grade top can reach
   SIGNOFF OPEN, not PASS, with the locked bench.
 
-| Target (specification) | Limit | Lane | Top, release 1.0 | Top, release 1.1 (`runs/make_signoff_3.rst`, commit 0b84374) | Run (release 1.0) |
+| Target (specification) | Limit | Lane (`runs/make_signoff_2.rst`) | Top, release 1.0 (`signoff run --record`, run record Clock slew 2) | Top, release 1.1, ECO'd (`signoff run --record`, run record Clock slew 2) | Run |
 |---|---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | 42 (bench on the patched RTL) | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +13.7 ps | +17.2 ps (new logic, `ecc_count`; the release's worst path +78.0 ps) | `runs/make_signoff_2.rst` |
-| Hold, every corner and mode | met | +5.8 ps | +2.5 ps (FF) | +3.3 ps (FF, a scan link of 1.0; the release's worst link +9.4 ps) | `runs/make_signoff_2.rst` |
-| Slew and capacitance | Liberty limits | met | met | met | `runs/make_signoff_2.rst` |
-| Port buffers | a buffer at each port | met | met | met | `runs/make_signoff_2.rst` |
-| Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 29.6 ps | met, 55.0 ps | `runs/make_signoff_2.rst` |
-| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the rebuilt 1.0 top: worst 42.4 ps at SS, 33.8 at TT, 30.3 at FF, at a register | **not met**: 187.5 ps at SS, 184.2 at TT, 185.6 at FF, the same in `func` and `shift` (43, 37 and 37 pins over), on release 1.0's top rebuilt with the flow of commit 77729f7; `apb_clk` 28.0 ps at SS | not measured; the ECO'd top keeps 1.0's tree | run record Clock slew 1 |
-| Port-register skew | at most 50 ps | met, 21.6 ps | met, 45.2 ps at SS, 48.0 ps at FF | met, 44.1 ps at SS, 47.3 ps at FF | `runs/make_signoff_2.rst` |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.97% VDD, 0.85% VSS, in the spine | 0.97% VDD, 0.87% VSS | `runs/make_signoff_2.rst` |
-| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | clean (DRC deck on the default draw, and on seeds 7 and 11, `runs/make_signoff_3.rst`) | `runs/make_signoff_2.rst` |
-| Power (workload) | reported | 38.3 mW | 317.4 mW | 317.5 mW | `runs/make_signoff_2.rst` |
+| Setup at SS, routed and extracted | met | +5.3 ps | +12.2 ps | **not met**: -2.2 ps, `u_regs.corrected[6]` to `u_regs.ecc_count[13]` (new logic) | `signoff run`, slack |
+| Hold, every corner and mode | met | +5.8 ps | +2.9 ps (FF) | +2.8 ps (FF) | `signoff run`, slack |
+| Slew and capacitance | Liberty limits | met | met | met | `signoff run`, electrical |
+| Port buffers | a buffer at each port | met | met | met | `signoff run`, electrical |
+| Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 30.2 ps | met, 30.2 ps | `signoff run`, clocks |
+| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the 1.0 top: at most 51.2 ps at SS, 44.2 at TT, 42.5 at FF (a macro clock buffer) | met: 54.3 ps at SS, 51.8 at TT, 51.4 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | **not met** at SS: 65.7 ps, 16 of 45,574 pins over, in `func` and `shift`; 56.6 ps at TT and 53.6 at FF | `make clock-slew`, run record Clock slew 2 |
+| Port-register skew | at most 50 ps | met, 21.6 ps | met, 31.5 ps at SS, 22.4 ps at FF | met, 33.7 ps at SS, 22.8 ps at FF | `signoff run`, clocks |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.94% VDD, 0.85% VSS | 0.94% VDD, 0.94% VSS | `signoff run`, ir |
+| Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows) | clean (the same draw) | `signoff run` |
+| Frozen layout of the ECO | no moved cell; changes listed | | | met with the frozen list of this commit (`signoff run --only frozen`): 861 cells added, 109 removed, 0 moved, 1,325 nets routed again; the record run, whose list lacked the 15 new leaf buffers, failed it | `signoff run`, frozen |
+| Power (workload) | reported | 38.3 mW | 317.4 mW | 317.6 mW | `signoff run`, power |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 25,101 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,831 after routing, as `make top-targets` counts them (19,104 synthesized) | `runs/make_signoff_2.rst` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 24,978 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,730 after routing (19,104 synthesized) | `make top-targets` |
 | Lane starting utilization | 56% | 56.00% | | | `make lane-checks` |
-| SLVT share | at most 25% | 14.0% | 0% | 0% | `make top-targets` in `runs/make_signoff_2.rst` |
-| Scan chains | at most 600 flops | 451 longest | 451 longest | 451 longest | `make top-targets` in `runs/make_signoff_2.rst` |
-| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | 72 chains pass | `make scan-shift` in `runs/make_signoff_2.rst` |
-| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | pass (patched RTL and netlist) | `make four-state` in `runs/make_signoff_2.rst` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | pass | `make flat-timing` in `runs/make_signoff_2.rst` |
-| Withdrawn macro | none in any netlist or GDS | none | none | none | `make withdrawn` in `runs/make_signoff_2.rst` |
+| SLVT share | at most 25% | 14.0% | 0% | 0% | `make top-targets` |
+| Scan chains | at most 600 flops | 451 longest | 451 longest | 451 longest | `make top-targets` |
+| Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | 72 chains pass | `make scan-shift` |
+| Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | pass (patched RTL and netlist) | `make four-state` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | **fails** on the same -2.2 ps setup path | `make flat-timing` |
+| Withdrawn macro | none in any netlist or GDS | none | none | none in its synthesized netlist (its final files not checked in this work) | `make withdrawn` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
 (9,457.3 um2), the top 425.142 by 267.03 um (113,525.7 um2). The runs table
@@ -136,24 +134,32 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Clock-path slew (above): the four crossing wires of the new tree are over
-  the limit (64.2 to 115.8 ps at SS); their routes are to be read and mended
-  (attempt 1 of the requirements' three), and releases 1.0, 1.1 and 1.2
-  built and signed off on the mended tree;
-  release 1.1's ECO is to be run on the new 1.0 top, and its leaves that take
-  new flops checked with `make clock-slew SLEW_TOP=build/eco_ecc_count/results`.
-- The ECO's clock-pin slew is 55.0 ps at TT (release 1.0: 29.6), where leaves
-  took up to four new flops; the limit is 60.
-- Port skew passes by 2.7 ps (47.3 ps of 50 at FF) on release 1.1, and by
-  2 ps (48.0) on release 1.0. The north margin's branches reach it on one
-  unbuffered wire of about 100 um over the north lanes, and every other
-  branch and lane clock pin has one more buffer stage to meet it.
+- Release 1.1's ECO'd top misses the clock-path slew at SS (65.7 ps, 16
+  pins, the inputs of the ECO's new leaf buffers and of the leaves beside
+  them) and setup by 2.2 ps (`signoff/pending`). The top's clock ECO does
+  not run in the ECO's flow; tried on the ECO'd top's routed database in a
+  scratch folder, it gave the two nets over 55 ps the rule `clock_spine`
+  and larger drivers, left 3 markers, and the worst net,
+  `clknet_4_7_0_clk_regs`, still read 67.4 ps at SS (top alone). That net,
+  which drives many leaves and new buffers, has to be split, in the ECO's
+  flow ahead of its timing rounds; then the rounds, the mend and sign-off
+  again. These are two attempts for release 1.1, not three.
+- Release 1.2's port-register skew fails (90.7 ps at SS against 47.6): the
+  north margin's output registers behind the tree builder's wire-repair
+  buffer `max_length16824` (`signoff/pending`, run record Clock slew 2). The
+  grade's coverage and mutants cannot be measured while the locked bench's
+  `ecc_count` run fails at 952 ps, and gatesim fails on that run.
+- Port skew on release 1.0 is 31.5 ps at SS and 22.4 ps at FF (limit 50).
+- The own check `make clock-slew` prints 1,200 warnings `object 'NULL' not
+  found` a session: the tree builder's dummy loads, whose outputs drive no
+  net, which the check leaves out by design.
 - `make signoff` passes `SIGNOFF_FLAGS` to every sign-off run; with
   `--release --record` signoff refuses to run, so a release uses
   `SIGNOFF_FLAGS=--release` and records in a run of its own.
 - The top's DRC deck runs on 233 of the die's 1,161 windows a draw. On the
-  build of the release run, the default draw and seeds 7 and 11 passed on
-  both the 1.0 top and the ECO'd top (`runs/make_signoff_3.rst`); the
+  build of commit 0b84374's release run, the default draw and seeds 7 and
+  11 passed on both the 1.0 top and the ECO'd top (`runs/make_signoff_3.rst`);
+  on the tops rebuilt with the new tree only the default draw ran. The
   three draws together do not cover every window.
 - The lanes of release 1.1 are the ones that the same make builds for the
   1.0 top, from sources unchanged since commit 75fa1d0. Their netlist, DEF,
@@ -163,9 +169,9 @@ is `runs/runs.rst`.
 - The margin trial of run record ECO ECC count 2 and the review's build
   differed from the record because the ECO removed dead cones in an order
   that followed memory addresses (run record ECO ECC count 4). The fix
-  changes release 1.1's ECO'd top, whose record and release run are to be
-  made again on the corrected flow; the fixed ECO was compared in two
-  folders only up to the patched database, not to the final DEF.
+  changed release 1.1's ECO'd top; the ECO of run record Clock slew 2 ran
+  on the corrected flow. The fixed ECO was compared in two folders only up
+  to the patched database, not to the final DEF.
 - The grade's flow was made to repeat in any build folder where a cause was
   found (lane clock drivers removed by name, netlist source paths by
   checkout path), but its record and release builds have not yet been
