@@ -181,8 +181,11 @@ is `runs/runs.rst`.
 - The clock-rule keep-out of held trunks stands twice, in
   `flow/common/eco.tcl` and `flow/eco/functional_eco.tcl` (about 70 lines),
   and `scripts/check_clock_spacing.tcl` repeats their wire-reading loops;
-  they are to be shared in one file once an ECO run can show that the
-  shared copy gives the same result.
+  the two also repeat the router's pass sequence (about 12 lines), and the
+  landing buffer of `flow/fsed_top/clock_eco.tcl` repeats the buffer
+  insertion of `flow/fsed_top/cts_post.tcl` (about 10 lines). They are to
+  be shared once runs can show that the shared copies give the same
+  results.
 - Mutant survivors (chapter Verification, section Mutants): the top's lane
   ingress `err1` (default draw) and the APB bridge's `request_addr` load
   (seed 7), both argued not visible at the ports; the lane's `st_err_ecc`
