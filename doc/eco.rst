@@ -64,18 +64,22 @@ reruns when the content of its inputs changes.
    checks no held wire against a cell.
 6. Clock and scan. Each new flop belongs to the nearest leaf buffer of its
    clock. The new flops of one leaf, up to twelve at a time in order of x,
-   hang on a new leaf buffer of that leaf's size, placed at their centre and
-   fed from the leaf's own input net, so that no routed leaf takes more
-   load. Each new flop is inserted in the top scan chain of its clock whose
-   flop is nearest, ahead of that flop. No chain exceeds 600 flops. Hung on
-   the routed leaves, at most four to a leaf, the new flops' clock pins read
-   up to 55.0 ps of slew at TT (run record ECO ECC count 3), against the
-   SDC's 60 ps at every corner. With the new buffers the new flops' clock
-   pins read at most 32 ps at SS, but the leaves' input nets, which now
-   also drive the new buffers, read up to 65.7 ps at SS on release 1.0's
-   tree of chapter Floorplan, section Clock (run record Clock slew 2): the
-   top's clock ECO does not run on the ECO'd top, and the limit is not met
-   there.
+   hang on a new leaf buffer of that leaf's size, placed beside that leaf,
+   so that no routed leaf takes more load. The new buffers of one parent
+   net (the leaf's input net) hang on a copy of that net's driver, of the
+   same cell, fed from the driver's own input net and placed beside it, so
+   that the routed parent net keeps its pins, load and wires. A driver whose
+   input net carries a non-default rule (a lane crossing, chapter Floorplan,
+   section Clock) gets no copy, since that net would be routed again; its
+   new buffers hang on the parent net itself. Each new flop is inserted in
+   the top scan chain of its clock whose flop is nearest, ahead of that
+   flop. No chain exceeds 600 flops. Hung on the routed leaves, at most four
+   to a leaf, the new flops' clock pins read up to 55.0 ps of slew at TT
+   (run record ECO ECC count 3), against the SDC's 60 ps at every corner.
+   Hung on the parent nets, placed at their flops' centre, the new buffers
+   took those nets to 65.7 ps at SS, since the ECO's router routed them
+   again 36 to 38 per cent longer with about twice the vias (run record
+   Clock slew 2 gives the figures, Clock slew 3 the lengths).
 7. Timing. The copied cones come as synthesized, and their loads hang on
    routed nets. Every net gets placement estimates (the held wires are
    detached meanwhile), then the resizer repairs slew and capacitance and
@@ -106,9 +110,14 @@ reruns when the content of its inputs changes.
     worst corner is under 3 ps (``ECO_HOLD_MARGIN``; this view read the
     release's top 1.6 ps below sign-off, and a margin of 1 ps left a new
     scan link at +1.4 ps, under the release's +2.5) gets one ``BUFx2`` ahead
-    of it for each 12 ps missing. The round keeps every cell of the patched
-    database in place as in step 7, and routes the changed nets with every
-    other wire held. The rounds start from a copy of the patched database
+    of it for each 12 ps missing. The round keeps every cell of release 1.0
+    in place as in step 7. A cell that the ECO added and that the resizer
+    makes larger keeps its new size and is legalised again with the round's
+    new cells (``FUNCTIONAL_RELEASE_INSTANCES`` lists the release's cells):
+    when the third round's upsizing of the count logic was given back for
+    lack of room, its path missed setup by 2.2 ps at sign-off (run record
+    Clock slew 3). The round routes the changed nets with every other wire
+    held. The rounds start from a copy of the patched database
     and write a database of their own, so that the stage gives the same
     result when it runs again alone.
 11. Mend (``flow/eco/route_mend.tcl``). The router passes once over the whole

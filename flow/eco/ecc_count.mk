@@ -100,7 +100,7 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.in
 	FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	  $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/functional_eco.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/functional_eco.log; exit 1; }
-	@grep -E 'FLW-09(6[0-9]|7[0-9])' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
+	@grep -E 'FLW-09(6[0-9]|7[0-9]|84)' $(ECO_LOGS)/functional_eco.log | grep -v 'FLW-0963'
 	touch $@
 
 eco-ecc-count-patch: $(ECO_STAMPS)/patch.done
@@ -132,7 +132,7 @@ $(ECO_STAMPS)/patched.done: $(ECO_STAMPS)/patch.done
 # start from the first one's buffers, whose names it then met again.
 ECO_ROUNDS := 3
 $(ECO_STAMPS)/timing.in: FORCE $(ECO_STAMPS)/eco.done
-	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/functional_eco.tcl flow/fsed_lane/extract.tcl \
+	@$(STAMP) $@ $(ECO_STAMPS)/eco.in flow/eco/functional_eco.tcl flow/fsed_lane/extract.tcl $(ECO_CONES)/routed_instances.txt \
 	  -- $(TOP_THREADS) $(TOP_DONT_USE) $(ECO_ROUND_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_RULES)
 
 $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
@@ -150,11 +150,12 @@ $(ECO_STAMPS)/timing.done: $(ECO_STAMPS)/timing.in $(ECO_STAMPS)/eco.done
 	  FUNCTIONAL_OUTPUT=$(ECO_RESULTS)/5_2_timing.odb FUNCTIONAL_DRC=$(ECO_REPORTS)/5_5_timing_$${round}_drc.rpt \
 	  FUNCTIONAL_CELLS=$(ECO_REPORTS)/5_5_timing_$${round}_cells.txt FUNCTIONAL_SDC=constraints/fsed_top.sdc \
 	  FUNCTIONAL_SETUP_MARGIN=$(ECO_ROUND_MARGIN) FUNCTIONAL_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FUNCTIONAL_CLOCK_RULES=$(ECO_CLOCK_RULES) \
+	  FUNCTIONAL_RELEASE_INSTANCES=$(ECO_CONES)/routed_instances.txt \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" FUNCTIONAL_SLOW_LIBS="$(filter %_slow.lib,$(TOP_LANE_LIBS))" \
 	  FUNCTIONAL_FAST_LIBS="$(filter %_fast.lib,$(TOP_LANE_LIBS))" \
 	    $(ECO_OPENROAD) flow/eco/functional_eco.tcl > $(ECO_LOGS)/5_5_timing_$$round.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/5_5_timing_$$round.log; exit 1; }; \
-	  grep -E 'FLW-09(6[5-9]|7[0-9])|^worst slack' $(ECO_LOGS)/5_5_timing_$$round.log; \
+	  grep -E 'FLW-09(6[5-9]|7[0-9]|85)|^worst slack' $(ECO_LOGS)/5_5_timing_$$round.log; \
 	  mv $(ECO_RESULTS)/5_2_timing.odb $(ECO_RESULTS)/5_2_rounds.odb || exit 1; \
 	done
 	touch $@

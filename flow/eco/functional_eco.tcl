@@ -516,8 +516,13 @@ proc legalise {cells} {
     return
   }
   set locked {}
+  set free {}
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
   foreach inst [$block getInsts] {
-    if {[dict exists $locations_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $locations_before [$inst getName]] && ![dict exists $free [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -597,7 +602,8 @@ proc legalise {cells} {
   set moved 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $locations_before $name] && [dict get $locations_before $name] ne [$inst getLocation]} {
+    if {[dict exists $locations_before $name] && ![dict exists $free $name]
+        && [dict get $locations_before $name] ne [$inst getLocation]} {
       incr moved
     }
   }
@@ -706,14 +712,22 @@ set max_length 600
 set inserted {}
 # New flops get leaf buffers of their own. Each flop belongs to the nearest
 # leaf buffer of its own clock, and the new flops of one leaf, up to twelve
-# at a time in order of x, hang on a new buffer of that leaf's size at their
-# centre, fed from the leaf's own input net, so that they are clocked at the
-# leaf's level of the tree and no routed leaf takes more load. Hung on the
-# routed leaves instead, at most four to a leaf, the new flops of release
-# 1.1's top read up to 55.0 ps of clock-pin slew at TT
-# (u_regs.corrected[0]), where the SDC's limit of 60 ps holds at SS too, and
-# the leaves' output slew is about 1.5 times larger at SS than at TT in the
-# kit's Liberty.
+# at a time in order of x, hang on a new buffer of that leaf's size placed
+# beside that leaf, so that they are clocked at the leaf's level of the tree
+# and no routed leaf takes more load. Hung on the routed leaves instead, at
+# most four to a leaf, the new flops of release 1.1's top read up to 55.0 ps
+# of clock-pin slew at TT (u_regs.corrected[0]), where the SDC's limit of
+# 60 ps holds at SS too.
+# The new buffers' input comes from a copy of the leaf's parent driver
+# (same cell, fed from the driver's own input net, placed beside it) that
+# drives the new buffers alone, so that the routed parent net keeps its
+# load and its wires. Fed from the parent net itself and placed at their
+# flops' centre, the new buffers took the parent nets from 44.9 to 65.7 ps
+# at SS: the ECO's router routed those nets again 36 to 38 per cent longer,
+# with about twice the vias (run record Clock slew 3). A driver whose input net
+# carries a non-default rule (a lane crossing) gets no copy, since its input
+# net would be routed again without the crossing's layout; its new buffers
+# hang on the parent net, beside their leaves, and that net is routed again.
 set max_leaf_flops 12
 set leaf_groups {}
 foreach item $added_flops {
@@ -735,6 +749,52 @@ foreach item $added_flops {
 }
 set leaf_count 0
 set leaf_of {}
+set drive_count 0
+set feed_of {}
+# the net that the new leaf buffers of a parent net hang on
+proc leaf_feed {parent} {
+  global block prefix feed_of drive_count
+  set name [$parent getName]
+  if {[dict exists $feed_of $name]} {
+    return [dict get $feed_of $name]
+  }
+  set driver ""
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set output [$iterm getMTerm]
+    }
+  }
+  set input ""
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input $iterm
+      }
+    }
+  }
+  if {$input eq ""} {
+    error "functional_eco: clock net $name has no buffer driving it from a clock net"
+  }
+  set rule [[$input getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    utl::info FLW 984 "functional_eco: new leaf buffers on $name itself, since the input net of [$driver getName] carries [$rule getName]"
+    dict set feed_of $name $parent
+    return $parent
+  }
+  incr drive_count
+  set copy [odb::dbInst_create $block [$driver getMaster] "${prefix}_clkleaf_drive_$drive_count"]
+  set net [odb::dbNet_create $block "${prefix}_clkleaf_drive_net_$drive_count"]
+  $net setSigType CLOCK
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [$output getName]] connect $net
+  set box [$driver getBBox]
+  $copy setLocation [$box xMax] [$box yMin]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 984 "functional_eco: [$copy getName] ([[$copy getMaster] getName]) beside [$driver getName] on [[$input getNet] getName] drives the new leaf buffers of $name"
+  dict set feed_of $name $net
+  return $net
+}
 foreach name [lsort [dict keys $leaf_groups]] {
   set leaf_net [$block findNet $name]
   set leaf_buffer ""
@@ -761,23 +821,18 @@ foreach name [lsort [dict keys $leaf_groups]] {
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${prefix}_clkleaf_$leaf_count"]
     set net [odb::dbNet_create $block "${prefix}_clkleaf_net_$leaf_count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    set feed [leaf_feed $parent]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach member $piece {
       set flop [lindex $member 0]
-      lassign [centre $flop] x y
-      incr sum_x $x
-      incr sum_y $y
       [$flop findITerm CLK] connect $net
       dict set leaf_of [$flop getName] $net
     }
-    set x [expr {$sum_x / [llength $piece] - [[$buffer getMaster] getWidth] / 2}]
-    set y [expr {$sum_y / [llength $piece] - [[$buffer getMaster] getHeight] / 2}]
-    $buffer setLocation $x $y
+    set box [$leaf_buffer getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 978 "functional_eco: [$buffer getName] ([[$buffer getMaster] getName]) on [$parent getName] beside [$leaf_buffer getName], [llength $piece] new flops"
+    utl::info FLW 978 "functional_eco: [$buffer getName] ([[$buffer getMaster] getName]) on [$feed getName] beside [$leaf_buffer getName], [llength $piece] new flops"
   }
 }
 foreach item $added_flops {
@@ -909,7 +964,26 @@ if {[info exists ::env(FUNCTIONAL_SPEF)]} {
 
 # A routed cell that the resizer made larger keeps its place if the larger
 # cell overlaps no other routed cell there, and gets its own size back
-# otherwise, so that no routed cell moves.
+# otherwise, so that no routed cell moves. In a timing round, a cell that
+# the ECO added (absent from the release's database, whose cells
+# FUNCTIONAL_RELEASE_INSTANCES lists) keeps its new size and is legalised
+# again with the new cells, and its nets are routed again: on the second
+# patched top of commit 123b79a, the third round's upsizing of the new
+# count logic (u_regs.corrected[6] to u_regs.ecc_count[13]) was given back
+# for lack of room, and the path missed setup by 2.2 ps at sign-off (run
+# record Clock slew 3).
+set release_cells {}
+if {[info exists ::env(FUNCTIONAL_RELEASE_INSTANCES)]} {
+  set source [open $::env(FUNCTIONAL_RELEASE_INSTANCES)]
+  foreach name [split [read -nonewline $source] \n] {
+    dict set release_cells $name 1
+  }
+  close $source
+  if {[dict size $release_cells] == 0} {
+    error "functional_eco: no instances in $::env(FUNCTIONAL_RELEASE_INSTANCES)"
+  }
+}
+set replaced {}
 set boxes {}
 foreach inst [$block getInsts] {
   if {![dict exists $locations_before [$inst getName]]} {
@@ -947,7 +1021,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$clash} {
+  if {$clash && [dict size $release_cells] && ![dict exists $release_cells $name]} {
+    lappend replaced $inst
+  } elseif {$clash} {
     replace_cell $name [dict get $masters_before $name]
     incr restored
   } else {
@@ -955,6 +1031,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 974 "functional_eco: $kept routed cells resized in place, $restored given their size back"
+utl::info FLW 985 "functional_eco: [llength $replaced] cells of the ECO resized and placed again"
 puts "functional_eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -971,7 +1048,7 @@ set new_cells [lmap inst [$block getInsts] {
   set inst
 }]
 utl::info FLW 973 "functional_eco: [llength $new_cells] new cells after the repair"
-legalise $new_cells
+legalise [concat $new_cells $replaced]
 
 # nets to route again: new, with other pins, on a routed cell of another
 # size, or with M1 or M2 wires over a new or resized cell, which the router
