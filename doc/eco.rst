@@ -219,14 +219,16 @@ Routed cells resized
 --------------------
 
 ``[frozen]`` also counts routed cells of release 1.0 that the ECO gives
-another master (``cells_resized``, 34 on the recorded ECO'd top). It sets no
+another master (``cells_resized``, 19 on the ECO'd top of run record Clock
+slew 3). It sets no
 bound on them, since a resized cell keeps its place and ``placement`` still
 holds. They come from the patch's repair on placement estimates (step 7) and
 from the timing rounds (step 10), which may resize any routed cell whose
 larger size overlaps no other routed cell. On a build of commit 3e076a7
 (run record ECO ECC count 4) the count was 34 as recorded: the patch's repair
 resized 31 cells, most of them from RVT to LVT, and the first two rounds 3
-more and one of the 31 again. The third round changed none of them.
+more and one of the 31 again. The third round changed none of them. The
+table lists that build's cells; those of later builds were not listed.
 
 ================================  =====  ==========================================================
 Routed cells                      Count  Release 1.0 path through them (setup slack in 1.0)
@@ -252,7 +254,7 @@ patch: ``place*`` buffers         23     lanes 0, 3 and 4's ``st_done`` and ``st
 
 Three of them lie on the paths from ``release_ptr`` to ``bc_sel[0]``, one
 (``_27569_``) on the release's worst path itself, which reads +78.0 ps on
-the recorded ECO'd top where release 1.0 reads +13.7 ps.
+that build's ECO'd top where release 1.0 reads +13.7 ps.
 
 Schedule
 --------

@@ -86,6 +86,9 @@ clock_slew_2        sign-off (1.0,     +12.2       0            +2.9      0     
                                                                                                                 make clock-slew (54.3 ps at SS) and
                                                                                                                 signoff; 1.2 after a landing above the
                                                                                                                 wire-repair buffer (55.0 ps at SS)
+clock_slew_3        sign-off (1.1      +19.2       0            +2.7      0           0          25,729         new leaf buffers on copies of their parent
+                    ECO'd top)                                                                                  drivers: make clock-slew passes (60.0 ps at
+                                                                                                                SS, no margin) and signoff
 ==================  =================  ==========  ===========  ========  ==========  =========  =============  ==========================================
 
 Area of the lane's cells after routing: 2,728.7 um2 (lane_signoff_2). The

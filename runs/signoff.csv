@@ -69,16 +69,16 @@ fsed_top_ecc_count,bench_cycles_per_line,4.775
 fsed_top_ecc_count,bench_latency_cycles,42
 fsed_top_ecc_count,bench_workload_end_ns,44208
 fsed_top_ecc_count,bench_workload_start_ns,34653
-fsed_top_ecc_count,cell_area_um2,3387.43
+fsed_top_ecc_count,cell_area_um2,3388.14
 fsed_top_ecc_count,core_area_um2,113526
 fsed_top_ecc_count,die_area_um2,113526
 fsed_top_ecc_count,excepted_endpoints,1760
 fsed_top_ecc_count,exceptions,8
-fsed_top_ecc_count,hold_slack_ns,0.002759
+fsed_top_ecc_count,hold_slack_ns,0.002696
 fsed_top_ecc_count,max_delays_ns,1
 fsed_top_ecc_count,period_ns,1
-fsed_top_ecc_count,power_mw,317.619
-fsed_top_ecc_count,setup_slack_ns,-0.002198
+fsed_top_ecc_count,power_mw,317.643
+fsed_top_ecc_count,setup_slack_ns,0.019204
 fsed_top_ecc_count,synth_cells,19104
 fsed_top_ecc_count,timed_endpoints,17680
-fsed_top_ecc_count,wire_length_um,772290
+fsed_top_ecc_count,wire_length_um,772472

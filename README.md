@@ -24,22 +24,27 @@ south margins.*
 
 ## Status
 
-The figures of this section come from the builds of run record Clock slew
-2, made with the flow of commit 123b79a (release 1.0's top from its tree
-stage with the flow of commit 2618a9b, whose ECO stage the flow of commit
-123b79a gives again byte for byte), unless another run is named.
+The figures of this section come from the builds of run records Clock
+slew 2 and Clock slew 3, made with the flow of commit 123b79a (release 1.0's
+top from its tree stage with the flow of commit 2618a9b, whose ECO stage the
+flow of commit 123b79a gives again byte for byte) and, for release 1.1's
+ECO'd top, the flow of commit f511bd7 (run record Clock slew 3), unless
+another run is named.
 
 **Clock-path slew.** The own check `make clock-slew` reads every pin of both
 clock trees, flat over both levels on their extracted parasitics, at SS, TT
 and FF in `func` and `shift`, against the SDC's 60 ps. With the tree of
 chapter Floorplan, section Clock, and the clock ECO that starts the top's ECO
 stage, it passes on release 1.0's top (worst 54.3 ps at SS, 51.8 at TT, 51.4
-at FF) and on release 1.2's top (55.0 ps at SS, 52.6 at TT, 52.2 at FF), and
-fails on release 1.1's ECO'd top at SS (65.7 ps, 16 pins; 56.6 at TT, 53.6
-at FF), so release 1.1 is not signed off (run record Clock slew 2, which
-also tells the three attempts on the tree). Earlier, release 1.0's top read 187.5 ps at SS with the tree on
-which commits 75fa1d0 (release 1.0) and 0b84374 (release 1.1) were signed
-off (run record Clock slew 1); those commits' sign-offs did not measure it.
+at FF) and on release 1.2's top (55.0 ps at SS, 52.6 at TT, 52.2 at FF)
+(run record Clock slew 2, which also tells the first attempts on the tree).
+On release 1.1's ECO'd top it passes with no margin at SS: 60.0 ps at SS
+(a new leaf buffer's input on a net behind a lane crossing), 53.8 at TT, 51.7
+at FF (run record Clock slew 3, the third attempt on that top; the second,
+in run record Clock slew 2, read 65.7 ps at SS). Earlier, release 1.0's top
+read 187.5 ps at SS with the tree on which commits 75fa1d0 (release 1.0) and
+0b84374 (release 1.1) were signed off (run record Clock slew 1); those
+commits' sign-offs did not measure it.
 
 **Release 1.0 is signed off, with the new tree:** on a build of both levels in one build folder (lane and top at 8
 threads), `signoff run signoff/fsed_lane.toml` gave SIGNOFF PASS (29 passed)
@@ -53,22 +58,19 @@ scan shift, four-state reset, flat timing) passed on it. The column "Top, releas
 `signoff run` (figures in `runs/signoff.csv`); the lane's column from
 `runs/make_signoff_2.rst`.
 
-**Release 1.1 (`ECC_COUNT`)** is the ECO (chapter Release 1.1 ECO) on the
-routed database of release 1.0's top above. It adds 703 gates and 50 flops
-and removes 109 gates, repairs the patch on placement estimates and in three
-timing rounds on its extraction, and routes only changed nets with every
-other wire held; the new flops hang on 15 leaf buffers of their own (BUFx8)
-beside the nearest leaves, and the held wires keep the clock trees' rules.
-On release 1.0's new top, `signoff run signoff/fsed_top_ecc_count.toml
---record -j 4` gave SIGNOFF FAIL, 28 passed: setup misses by 2.2 ps at SS on
-new logic (`u_regs.corrected[6]` to `u_regs.ecc_count[13]`), and `frozen`
-failed because its list lacked the 15 new leaf buffers; with the list of
-this commit, `signoff run --only frozen` passes 7 of 7 (861 cells added, 109
-removed, none moved, 1,325 nets routed again). `make clock-slew` fails at SS
-(above), and `make eco-ecc-count-checks` passed the top targets, scan shift
-and four-state reset and failed flat timing on the same setup path. The
-rows of `fsed_top_ecc_count` in `runs/signoff.csv` come from that failing
-run. **Release 1.1 is not signed off.**
+**Release 1.1 (`ECC_COUNT`) is signed off** (no `--release` run). It is
+the ECO (chapter Release 1.1 ECO) on the routed database of release 1.0's
+top above. It adds 703 gates and 50 flops and removes 109 gates, repairs the
+patch on placement estimates and in three timing rounds on its extraction,
+and routes only changed nets with every other wire held. The new flops hang
+on 15 leaf buffers of their own (BUFx8) beside the nearest leaves; nine of
+them hang on three copies of their parent nets' drivers, so that those
+routed nets keep release 1.0's wires, and the held wires keep the clock
+trees' rules. `signoff run signoff/fsed_top_ecc_count.toml --record -j 6`
+gave SIGNOFF PASS, 30 passed (run record Clock slew 3), and `make eco-ecc-count-checks`
+passed every own check (top targets, scan shift, four-state reset, flat
+timing, clock-path slew). The rows of `fsed_top_ecc_count` in
+`runs/signoff.csv` come from that run.
 The ECO's earlier runs and causes are in `runs/eco_ecc_count_2.rst` to
 `runs/eco_ecc_count_4.rst`; commit 0b84374, release 1.1 as first signed off
 on release 1.0's earlier tree (`runs/make_signoff_3.rst`), passed `signoff
@@ -102,30 +104,30 @@ chapter Speed grade DDR5-8400):
   It stays in and is listed in `signoff/pending`, so the grade top can reach
   SIGNOFF OPEN, not PASS, with the locked bench.
 
-| Target (specification) | Limit | Lane (`runs/make_signoff_2.rst`) | Top, release 1.0 (`signoff run --record`, run record Clock slew 2) | Top, release 1.1, ECO'd (`signoff run --record`, run record Clock slew 2) | Run |
+| Target (specification) | Limit | Lane (`runs/make_signoff_2.rst`) | Top, release 1.0 (`signoff run --record`, run record Clock slew 2) | Top, release 1.1, ECO'd (`signoff run --record`, run record Clock slew 3) | Run |
 |---|---|---|---|---|---|
 | Sustained rate | at most 5.0 cycles a line | 4.775 (bench, whole design, reorder stalls of the chapter Verification) | | 4.775 (bench on the patched RTL) | `signoff run`, bench |
 | Line latency, no contention | at most 43 cycles | 42 (bench, whole design); since commit 5919e24 the worst over every lane, channel, length and table set | | 42 (bench on the patched RTL) | `signoff run`, bench |
-| Setup at SS, routed and extracted | met | +5.3 ps | +12.2 ps | **not met**: -2.2 ps, `u_regs.corrected[6]` to `u_regs.ecc_count[13]` (new logic) | `signoff run`, slack |
-| Hold, every corner and mode | met | +5.8 ps | +2.9 ps (FF) | +2.8 ps (FF) | `signoff run`, slack |
+| Setup at SS, routed and extracted | met | +5.3 ps | +12.2 ps | +19.2 ps, `u_regs.corrected[1]` to `u_regs.ecc_count[10]` (new logic) | `signoff run`, slack |
+| Hold, every corner and mode | met | +5.8 ps | +2.9 ps (FF) | +2.7 ps (FF) | `signoff run`, slack |
 | Slew and capacitance | Liberty limits | met | met | met | `signoff run`, electrical |
 | Port buffers | a buffer at each port | met | met | met | `signoff run`, electrical |
-| Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 30.2 ps | met, 30.2 ps | `signoff run`, clocks |
-| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the 1.0 top: at most 51.2 ps at SS, 44.2 at TT, 42.5 at FF (a macro clock buffer) | met: 54.3 ps at SS, 51.8 at TT, 51.4 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | **not met** at SS: 65.7 ps, 16 of 45,574 pins over, in `func` and `shift`; 56.6 ps at TT and 53.6 at FF | `make clock-slew`, run record Clock slew 2 |
-| Port-register skew | at most 50 ps | met, 21.6 ps | met, 31.5 ps at SS, 22.4 ps at FF | met, 33.7 ps at SS, 22.8 ps at FF | `signoff run`, clocks |
-| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.94% VDD, 0.85% VSS | 0.94% VDD, 0.94% VSS | `signoff run`, ir |
+| Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 30.2 ps | met, 53.8 ps (`u_regs.corrected[0]`, a new flop) | `signoff run`, clocks |
+| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the 1.0 top: at most 51.2 ps at SS, 44.2 at TT, 42.5 at FF (a macro clock buffer) | met: 54.3 ps at SS, 51.8 at TT, 51.4 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | met with no margin: 60.0 ps at SS (`eco_ecc_count_clkleaf_9/A`), 53.8 at TT, 51.7 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | `make clock-slew`, run records Clock slew 2 and 3 |
+| Port-register skew | at most 50 ps | met, 21.6 ps | met, 31.5 ps at SS, 22.4 ps at FF | met, 33.0 ps at SS, 22.2 ps at FF | `signoff run`, clocks |
+| Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.94% VDD, 0.85% VSS | 0.94% VDD, 0.91% VSS | `signoff run`, ir |
 | Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows) | clean (the same draw) | `signoff run` |
-| Frozen layout of the ECO | no moved cell; changes listed | | | met with the frozen list of this commit (`signoff run --only frozen`): 861 cells added, 109 removed, 0 moved, 1,325 nets routed again; the record run, whose list lacked the 15 new leaf buffers, failed it | `signoff run`, frozen |
+| Frozen layout of the ECO | no moved cell; changes listed | | | met: 860 cells added, 109 removed, 0 moved, 19 routed cells resized, 1,316 nets routed again | `signoff run`, frozen |
 | Power (workload) | reported | 38.3 mW | 317.4 mW | 317.6 mW | `signoff run`, power |
 | Equivalence, gate-level simulation, RTL checks, levels | pass | pass | pass | pass (against the patched synthesis and RTL) | `signoff run` |
 | Clock-domain crossings, structure | listed and synchronized | pass | pass | pass | `signoff run` |
-| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 24,978 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,730 after routing (19,104 synthesized) | `make top-targets` |
+| Cells (estimates 20,000 and 15,500) | ceilings 40,000 and 31,000 | 16,048 routed (12,321 synthesized) | 24,978 after routing, as `make top-targets` counts them (18,627 synthesized) | 25,729 after routing (19,104 synthesized) | `make top-targets` |
 | Lane starting utilization | 56% | 56.00% | | | `make lane-checks` |
 | SLVT share | at most 25% | 14.0% | 0% | 0% | `make top-targets` |
 | Scan chains | at most 600 flops | 451 longest | 451 longest | 451 longest | `make top-targets` |
 | Scan shift through every chain | each chain returns its pattern | 8 chains pass | 72 chains pass | 72 chains pass | `make scan-shift` |
 | Control outputs after reset (four-state) | none unknown | pass (RTL and netlist) | pass (RTL, two modules as Yosys elaborates them, and netlist) | pass (patched RTL and netlist) | `make four-state` |
-| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | **fails** on the same -2.2 ps setup path | `make flat-timing` |
+| Flat timing across both levels | no miss, and within 5 ps of each level's own inside it and 10 ps across a lane's edge | equal to the lane's own | pass | pass (top alone: setup +19.2 ps at SS, hold +2.7 ps at FF) | `make flat-timing` |
 | Withdrawn macro | none in any netlist or GDS | none | none | none in its synthesized netlist (its final files not checked in this work) | `make withdrawn` |
 
 Outlines at freeze, now also goals of the limits: the lane 96.228 by 98.28 um
@@ -134,16 +136,14 @@ is `runs/runs.rst`.
 
 ### Open
 
-- Release 1.1's ECO'd top misses the clock-path slew at SS (65.7 ps, 16
-  pins, the inputs of the ECO's new leaf buffers and of the leaves beside
-  them) and setup by 2.2 ps (`signoff/pending`). The top's clock ECO does
-  not run in the ECO's flow; tried on the ECO'd top's routed database in a
-  scratch folder, it gave the two nets over 55 ps the rule `clock_spine`
-  and larger drivers, left 3 markers, and the worst net,
-  `clknet_4_7_0_clk_regs`, still read 67.4 ps at SS (top alone). That net,
-  which drives many leaves and new buffers, has to be split, in the ECO's
-  flow ahead of its timing rounds; then the rounds, the mend and sign-off
-  again. These are two attempts for release 1.1, not three.
+- Release 1.1's ECO'd top meets the clock-path slew at SS with no margin
+  (60.0 ps against 60): the net `clkstage_clkbuf_4_5_0_clk_regs_net`, whose
+  driver sits behind a lane crossing and so gets no copy, is routed again
+  with its new leaf buffers (59.7 to 60.0 ps at its sinks, 35.2 in release
+  1.0), and the new leaf buffer beside `clkbuf_leaf_136` drives ten flops
+  over 38 um (59.9 ps at `u_regs.corrected[0]/CLK`). Placing the buffers of
+  copied drivers at their flops' centre, or a larger driver on that net,
+  was not tried (run record Clock slew 3).
 - Release 1.2's port-register skew fails (90.7 ps at SS against 47.6): the
   north margin's output registers behind the tree builder's wire-repair
   buffer `max_length16824` (`signoff/pending`, run record Clock slew 2). The
@@ -169,7 +169,7 @@ is `runs/runs.rst`.
 - The margin trial of run record ECO ECC count 2 and the review's build
   differed from the record because the ECO removed dead cones in an order
   that followed memory addresses (run record ECO ECC count 4). The fix
-  changed release 1.1's ECO'd top; the ECO of run record Clock slew 2 ran
+  changed release 1.1's ECO'd top; the ECOs of run records Clock slew 2 and 3 ran
   on the corrected flow. The fixed ECO was compared in two folders only up
   to the patched database, not to the final DEF.
 - The grade's flow was made to repeat in any build folder where a cause was
