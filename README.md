@@ -28,7 +28,8 @@ The figures of this section come from the builds of run records Clock
 slew 2 and Clock slew 3, made with the flow of commit 123b79a (release 1.0's
 top from its tree stage with the flow of commit 2618a9b, whose ECO stage the
 flow of commit 123b79a gives again byte for byte) and, for release 1.1's
-ECO'd top, the flow of commit f511bd7 (run record Clock slew 3), unless
+ECO'd top, the flow of commit f511bd7 (run record Clock slew 3; its ECO
+script differs from the one run only in a figure of a comment), unless
 another run is named.
 
 **Clock-path slew.** The own check `make clock-slew` reads every pin of both
