@@ -114,7 +114,7 @@ chapter Speed grade DDR5-8400):
 | Slew and capacitance | Liberty limits | met | met | met | `signoff run`, electrical |
 | Port buffers | a buffer at each port | met | met | met | `signoff run`, electrical |
 | Clock-pin slew at registers (`signoff`'s clocks check) | at most 60 ps at TT | met, 33.8 ps | met, 30.2 ps | met, 53.8 ps (`u_regs.corrected[0]`, a new flop) | `signoff run`, clocks |
-| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the 1.0 top: at most 51.2 ps at SS, 44.2 at TT, 42.5 at FF (a macro clock buffer) | met: 54.3 ps at SS, 51.8 at TT, 51.4 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | met with no margin: 60.0 ps at SS (`eco_ecc_count_clkleaf_9/A`), 53.8 at TT, 51.7 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | `make clock-slew`, run records Clock slew 2 and 3 |
+| Clock-path slew, every pin of both trees (`make clock-slew`) | at most 60 ps (SDC) at every corner and mode | inside the lanes, timed flat in the 1.0 top: at most 51.2 ps at SS, 44.2 at TT, 42.5 at FF (a macro clock buffer) | met: 54.3 ps at SS, 51.8 at TT, 51.4 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | met with no margin: 60.0 ps at SS (`eco_ecc_count_clkleaf_9/A`), 53.8 at TT, 51.7 at FF, the same in `func` and `shift`; `apb_clk` 27.9 ps at SS | `make clock-slew`, run records Clock slew 2 and 3; release 1.2's top (flow of commit 123b79a): 55.0 ps at SS, 52.6 at TT, 52.2 at FF, the same in `func` and `shift`, met |
 | Port-register skew | at most 50 ps | met, 21.6 ps | met, 31.5 ps at SS, 22.4 ps at FF | met, 33.0 ps at SS, 22.2 ps at FF | `signoff run`, clocks |
 | Static IR drop | lane 0.4%, top 1.6% | 0.348% | 0.94% VDD, 0.85% VSS | 0.94% VDD, 0.91% VSS | `signoff run`, ir |
 | Routing, DRC, LVS, grid, macros | clean | clean | clean (DRC deck on the default draw of 233 of 1,161 windows) | clean (the same draw) | `signoff run` |
